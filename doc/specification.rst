@@ -1,0 +1,264 @@
+Lowan-RMSC specification
+========================
+
+Lowan-RMSC converts one vertical stripe of a Quad-Bayer frame to standard Bayer
+at full resolution, one pixel per ``pix_clk`` cycle. The camera ISP carries two
+identical hard instances, each fed a stripe of at most 4096 pixels including
+overlap. Together they give 2.0 Gpixel/s at 1.0 GHz, against the 1.5 Gpixel/s
+that a 50 MP sensor needs at 30 fps. Nothing in the block depends on which
+instance it is.
+
+The block is built flat on ASAP7 (top module and sign-off level ``rmsc``) with
+eleven fakeram macros and about 52,000 standard cells. The ports, registers and
+the ring protocol are given in the interface specification
+(doc/interface.rst). This document gives the function, the pipeline, the
+memories, the clocking and the physical plan.
+
+Colour patterns
+---------------
+
+Pixel (r, c) of a frame is at row r and column c, both counted from 0. The
+input carries a Quad-Bayer mosaic, in which each colour covers a 2x2 cluster.
+Its colour follows from the cluster position ``((r mod 4) div 2, (c mod 4) div 2)``:
+
+========== ============= =============
+cluster    column 0 to 1 column 2 to 3
+========== ============= =============
+row 0 to 1 G             R
+row 2 to 3 B             G
+========== ============= =============
+
+The output carries a standard Bayer mosaic, whose colour follows from
+``(r mod 2, c mod 2)``: (0, 0) G, (0, 1) R, (1, 0) B and (1, 1) G. The tile
+position of a pixel is ``(r mod 4, c mod 4)``, so 16 positions. At six of them
+the native colour equals the output colour: (0, 0), (1, 1), (2, 2), (3, 3),
+(0, 3) and (3, 0). The datapath is the same for every position.
+
+Frame geometry
+--------------
+
+The active configuration gives the stripe width W and the frame height H. W is
+a multiple of 4 from 64 to 4096, H a multiple of 4 from 8 to 16380. Each input
+line carries exactly W pixels, and the frame exactly H lines. The output frame
+has the same size and the same raster order.
+
+Function
+--------
+
+Every output pixel is a function of the input frame, the active configuration,
+the phase-detect map and the CNN weight memory. The reference model
+(model/rmsc_model.py) implements this section bit for bit. All arithmetic is
+on integers; ``>>`` on a signed value is an arithmetic shift (floor), and
+``clip(v)`` limits v to 0 to 1023.
+
+Window and borders
+~~~~~~~~~~~~~~~~~~
+
+Output pixel (r, c) is formed from a 7x7 window ``T[y][x]``, y and x from 0 to
+6, whose tap (y, x) stands at the virtual position ``(r + y - 3, c + x - 3)``.
+A virtual row v outside the frame is replaced by a row of the same colour
+inside it: ``v + 4`` when v is below 0 and ``v - 4`` when v is above ``H - 1``.
+Columns are treated alike with W. Since W and H are multiples of 4, the
+replacement keeps the colour and the position within the cluster. The colour
+of a tap is always that of its virtual position.
+
+Phase-detect flags
+~~~~~~~~~~~~~~~~~~
+
+The phase-detect map holds two pages of 64x64 flags. When ``pd_enable`` is
+set, the flag of a tap is ``map[page][R mod 64][C mod 64]``, where (R, C) is the
+frame position that the tap was taken from after the border replacement;
+otherwise every flag is clear.
+
+A flagged tap is replaced once, ahead of every use, by the first of these
+candidates that lies inside the window and is not flagged:
+
+1. the horizontal cluster mate ``(y, x + 1)`` if the virtual column
+   ``c + x - 3`` is even, else ``(y, x - 1)``;
+2. the vertical cluster mate, chosen alike from the virtual row ``r + y - 3``;
+3. the diagonal cluster mate (both moves);
+4. ``(y, x + 4)`` when x is below 3, ``(y, x - 4)`` when x is above 3;
+5. ``(y + 4, x)`` when y is below 3, ``(y - 4, x)`` when y is above 3.
+
+Each candidate has the colour of the tap. A tap with no qualifying candidate
+reads 0. The replaced window is called ``P[y][x]``; ``P[3][3]`` is the centre
+value P0. No output depends on the raw value of a flagged pixel.
+
+Gradients and edge direction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gradient is a sum of ``|P[a] - P[b]|`` over same-colour pairs. A term
+counts only when neither tap is flagged. "Even row" and "even column" below
+refer to the virtual row ``r + y - 3`` and column ``c + x - 3``.
+
+========= ======================================================================================
+gradient  pairs
+========= ======================================================================================
+GH        ``(y, x)`` and ``(y, x + 1)`` for y 1 to 5, x 0 to 5, even column;
+          ``(y, x)`` and ``(y, x + 4)`` for y 1 to 5, x 0 to 2 (30 terms)
+GV        the transpose of GH (30 terms)
+G45       ``(y + 1, x)`` and ``(y, x + 1)`` for y and x 0 to 5, even row and even column;
+          ``(y + 4, x)`` and ``(y, x + 4)`` for y and x 0 to 2 (18 terms)
+G135      ``(y, x)`` and ``(y + 1, x + 1)`` for y and x 0 to 5, even row and even column;
+          ``(y, x)`` and ``(y + 4, x + 4)`` for y and x 0 to 2 (18 terms)
+========= ======================================================================================
+
+The scores ``3 GH``, ``3 GV``, ``5 G45`` and ``5 G135`` weigh each direction by
+90 terms. The edge direction is the index (0 horizontal, 1 vertical, 2 for 45
+degrees, 3 for 135 degrees) of the smallest score, the lowest index on a tie.
+It is the direction along the edge.
+
+Directional estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+Let X be the output colour at (r, c) and Y the native colour there. Each
+direction d has a strip of taps through the centre:
+
+========= ===========================
+direction strip
+========= ===========================
+0         rows 2 to 4, all columns
+1         columns 2 to 4, all rows
+2         ``|y + x - 6| <= 1``
+3         ``|y - x| <= 1``
+========= ===========================
+
+``S_X`` and ``n_X`` are the sum and the count of the strip's taps of colour X,
+``S_Y`` and ``n_Y`` those of colour Y. Every strip holds both colours. The mean
+of a sum is ``(S * R[n] + 2048) >> 12`` with ``R[n] = (8192 + n) div (2 n)``.
+The estimate along d is ``E_d = clip(P0 + mean_X - mean_Y)`` where X differs
+from Y, and ``E_d = P0`` where they are equal.
+
+Classifier
+~~~~~~~~~~
+
+The chosen estimate M is the weighted median of the four estimates with the
+one along the edge direction counted twice: the third smallest value of the
+multiset ``{E_0, E_1, E_2, E_3, E_dir}``. This follows the weighted median
+classifier of the advanced Bayer interpolation on FPGA (section II.A), with
+one estimate doubled instead of two.
+
+CNN residual
+~~~~~~~~~~~~
+
+``C = CNN_CHANNELS`` channels (3 to 5) each convolve the 3x3 centre of the
+replaced window, ``t_i = P[2 + i div 3][2 + i mod 3]`` for i from 0 to 8. The
+weight word for the pixel is word ``16 g + 4 (r mod 4) + (c mod 4)`` of the
+weight memory, where g is the active gain set. Its fields, from bit 0:
+
+============================ ======== ==========================================
+field                        bits     meaning
+============================ ======== ==========================================
+``w1[k][i]``                 8        int8 at bit ``96 k + 8 i``
+``b1[k]``                    16       int16 at bit ``96 k + 72``
+``w2[k]``                    8        int8 at bit ``96 k + 88``
+``b2``                       16       int16 at bit ``96 C``
+``s1``                       4        unsigned at bit ``96 C + 16``
+``s2``                       4        unsigned at bit ``96 C + 20``
+============================ ======== ==========================================
+
+The word holds ``96 C + 24`` bits; the bits above are not used. For each
+channel k::
+
+    a_k = sum_i w1[k][i] * t_i + b1[k]
+    q_k = min(max(a_k, 0) >> s1, 255)
+
+and then::
+
+    y   = sum_k w2[k] * q_k + b2
+    res = y >> s2          (arithmetic)
+
+When ``cnn_enable`` is clear, ``res`` is 0. The output pixel is
+``clip(M + res)``.
+
+Pipeline and latency
+--------------------
+
+Latency is counted in register stages from the input port to the output port.
+Output pixel (r, c) is formed in stage 3 in the cycle in which input pixel
+(r + 3, c + 3) is in stage 2, and leaves the output register 13 stages after
+that pixel was at the input port. The last three outputs of a line, which need
+no further input column, are formed in the first, second and third cycle
+after the line's ``eol`` is in stage 2, whatever arrives then. The bound of
+three line periods plus 18 cycles therefore holds with a margin of 2 cycles
+for back-to-back lines, and for any gap at the start of a line.
+
+===== ===================================== =====================================
+stage estimate and classifier path          CNN path
+===== ===================================== =====================================
+1     input register at the west pins
+2     window shift on each valid pixel, line-buffer data and the new column's flags
+3     bordered window (border replacement and column offset), flags, tile position
+4     flagged-tap replacement; one-hot tile-position selects; CNN tap copy
+5     gradient terms; strip sums             weight word at the macro pins; multiply
+6     gradient sums; means                   9-term sums and bias
+7     scores and direction; estimates        ReLU and requantization
+8     sort four estimates                    1x1 multiply
+9     pick by rank of the doubled estimate   1x1 sum and bias
+10    hold                                   residual shift
+11    add the residual, clip
+12    transport east
+13    output register at the east pins
+===== ===================================== =====================================
+
+Stage 4 replaces flagged taps for both paths, one stage more than the first
+plan, so 13 of the 15 available stages are used.
+
+After the last line of a frame, the block drains three further lines from the
+stored lines, one pixel a cycle, starting in the cycle after the last ``eol``.
+These virtual lines take the rows that the border rule gives. The source must
+leave at least ``3 W + 32`` cycles between the last ``eol`` of a frame and the
+next ``sof``.
+
+Memories
+--------
+
+=================== ===== ========================================================
+macro               count use
+=================== ===== ========================================================
+``fakeram_256x128`` 8     line buffer; bank ``b = column div 512``; word
+                          ``(column mod 512) div 2`` holds columns ``2k`` and
+                          ``2k + 1`` of the six stored lines (bits 119:0, 10 bits
+                          a pixel, line-major); bits 127:120 are written 0
+``fakeram7_64x256`` 2     CNN weights, 64 words of 512 bits; macro 0 holds bits
+                          255:0, macro 1 bits 511:256
+``fakeram7_128x64`` 1     phase-detect map; word ``64 page + row``, bit = column
+=================== ===== ========================================================
+
+Each macro sits behind a wrapper (``rmsc_lb_ram``, ``rmsc_weight_ram``,
+``rmsc_pdaf_ram``) and has a behavioural model of our own in tb/, because the
+kit ships none or one that ORs writes. Line-buffer reads are prefetched two
+words ahead of the input column, and reads and writes alternate on even and
+odd cycles, so each macro sees at most one access a cycle. The written word is
+the word read for the same column pair with the lines moved up by one and the
+new input pixels added.
+
+The pixel path reads the weight memory once for each output pixel that is
+formed, and the map once a line. A ring access to a macro takes the first
+cycle with no such read.
+
+Clocks and resets
+-----------------
+
+``pix_clk`` (1.000 ns) drives all pixel logic and the eleven macros.
+``ring_clk`` (4.000 ns) drives the ring client and the configuration
+registers. The two are asynchronous.
+
+Each reset port passes its own ``rmsc_reset_sync``: two non-scan
+``DFFASRHQNx1`` cells with asynchronous assertion and synchronous release,
+then two plain flops, so that every functional flop and clock-gate enable sees
+the reset change on one clean edge. ``test_mode`` selects the reset port
+directly. Every functional flop has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one; the synchroniser flops of ``rmsc_sync`` have no
+reset.
+
+The ring-to-pixel crossings are described in the interface specification.
+
+Clock gating
+------------
+
+``rmsc_clock_gate`` wraps ``ICGx1_ASAP7_75t_L`` with its test enable on
+``scan_en``. Each register bank with one enable has a gate: the window, the
+stage valid banks, the weight word, the staging registers, the flag rows and
+the configuration. Every gate's enable includes its domain's synchronised
+reset, so a gated bank still resets.

@@ -1,0 +1,217 @@
+// Quad-Bayer to Bayer remosaic engine for one vertical stripe.
+module rmsc #(
+  parameter int CNN_CHANNELS = 4,
+  parameter int SCAN_CHAINS = 16
+) (
+  // PIXEL DOMAIN
+  input  logic        pix_clk,
+  input  logic        pix_rst_n,
+  input  logic        pix_in_valid,
+  input  logic [9:0]  pix_in_data,
+  input  logic        pix_in_sof,
+  input  logic        pix_in_eol,
+  output logic        pix_out_valid,
+  output logic [9:0]  pix_out_data,
+  output logic        pix_out_sof,
+  output logic        pix_out_eol,
+
+  // RING DOMAIN
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_in_valid,
+  input  logic [1:0]  ring_in_kind,
+  input  logic [3:0]  ring_in_hop,
+  input  logic [11:0] ring_in_addr,
+  input  logic [31:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [1:0]  ring_out_kind,
+  output logic [3:0]  ring_out_hop,
+  output logic [11:0] ring_out_addr,
+  output logic [31:0] ring_out_data,
+
+  // TEST
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // Chains are stitched after synthesis.
+  assign scan_out = '0;
+
+  // RESETS
+  logic pix_rst_sync_n;
+  logic ring_rst_sync_n;
+
+  rmsc_reset_sync u_pix_reset (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_rst_sync_n)
+  );
+
+  rmsc_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_in_n  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_rst_sync_n)
+  );
+
+  // CONFIGURATION AND RING
+  logic        cfg_pend_valid;
+  logic        frame_start;
+  logic [12:0] cfg_act_width;
+  logic [13:0] cfg_act_height;
+  logic [1:0]  cfg_act_gain;
+  logic        cfg_act_page;
+  logic        cfg_act_pd_enable;
+  logic        cfg_act_cnn_enable;
+  logic        err_short_line;
+  logic        err_long_line;
+  logic        err_early_sof;
+  logic        err_stray_pixel;
+
+  logic         reg_write;
+  logic         reg_read;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         pix_ready_ring;
+  logic         cfg_valid_ring;
+
+  logic         wgt_ring_req;
+  logic         wgt_ring_we;
+  logic [5:0]   wgt_ring_addr;
+  logic [511:0] wgt_ring_wdata;
+  logic         wgt_ring_grant;
+  logic [511:0] wgt_ring_rdata;
+  logic         map_ring_req;
+  logic         map_ring_we;
+  logic [6:0]   map_ring_addr;
+  logic [63:0]  map_ring_wdata;
+  logic         map_ring_grant;
+  logic [63:0]  map_ring_rdata;
+
+  rmsc_ring_client u_ring_client (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_sync_n),
+    .pix_clk         (pix_clk),
+    .pix_rst_n       (pix_rst_sync_n),
+    .scan_en         (scan_en),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_kind    (ring_in_kind),
+    .ring_in_hop     (ring_in_hop),
+    .ring_in_addr    (ring_in_addr),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_kind   (ring_out_kind),
+    .ring_out_hop    (ring_out_hop),
+    .ring_out_addr   (ring_out_addr),
+    .ring_out_data   (ring_out_data),
+    .reg_write       (reg_write),
+    .reg_read        (reg_read),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .pix_ready_ring  (pix_ready_ring),
+    .cfg_valid_ring  (cfg_valid_ring),
+    .wgt_ring_req    (wgt_ring_req),
+    .wgt_ring_we     (wgt_ring_we),
+    .wgt_ring_addr   (wgt_ring_addr),
+    .wgt_ring_wdata  (wgt_ring_wdata),
+    .wgt_ring_grant  (wgt_ring_grant),
+    .wgt_ring_rdata  (wgt_ring_rdata),
+    .map_ring_req    (map_ring_req),
+    .map_ring_we     (map_ring_we),
+    .map_ring_addr   (map_ring_addr),
+    .map_ring_wdata  (map_ring_wdata),
+    .map_ring_grant  (map_ring_grant),
+    .map_ring_rdata  (map_ring_rdata)
+  );
+
+  rmsc_config u_config (
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_sync_n),
+    .pix_clk            (pix_clk),
+    .pix_rst_n          (pix_rst_sync_n),
+    .scan_en            (scan_en),
+    .reg_write          (reg_write),
+    .reg_read           (reg_read),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .pix_ready_ring     (pix_ready_ring),
+    .cfg_valid_ring     (cfg_valid_ring),
+    .frame_start        (frame_start),
+    .err_short_line     (err_short_line),
+    .err_long_line      (err_long_line),
+    .err_early_sof      (err_early_sof),
+    .err_stray_pixel    (err_stray_pixel),
+    .cfg_pend_valid     (cfg_pend_valid),
+    .cfg_act_width      (cfg_act_width),
+    .cfg_act_height     (cfg_act_height),
+    .cfg_act_gain       (cfg_act_gain),
+    .cfg_act_page       (cfg_act_page),
+    .cfg_act_pd_enable  (cfg_act_pd_enable),
+    .cfg_act_cnn_enable (cfg_act_cnn_enable)
+  );
+
+  // FRONT END
+  logic         s3_valid;
+  logic [1:0]   s3_tile_row;
+  logic [1:0]   s3_tile_col;
+  logic [1:0]   s3_gain;
+  logic         s3_cnn_enable;
+  logic         s4_valid;
+  logic         s4_sof;
+  logic         s4_eol;
+  logic [1:0]   s4_tile_row;
+  logic [1:0]   s4_tile_col;
+  logic [15:0]  s4_tile_onehot;
+  logic [489:0] s4_taps;
+  logic [48:0]  s4_flags;
+
+  // FRONT END INSTANCES
+
+  // ESTIMATE AND CLASSIFIER
+  logic [9:0] s9_median;
+
+  // ESTIMATE INSTANCES
+
+  // CNN RESIDUAL
+  logic       s11_valid;
+  logic       s11_sof;
+  logic       s11_eol;
+  logic [9:0] s11_pixel;
+
+  // CNN INSTANCES
+
+  // TRANSPORT AND OUTPUT REGISTERS
+  logic       s12_valid;
+  logic       s12_sof;
+  logic       s12_eol;
+  logic [9:0] s12_pixel;
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_sync_n) begin
+      s12_valid     <= 1'b0;
+      s12_sof       <= 1'b0;
+      s12_eol       <= 1'b0;
+      s12_pixel     <= '0;
+      pix_out_valid <= 1'b0;
+      pix_out_sof   <= 1'b0;
+      pix_out_eol   <= 1'b0;
+      pix_out_data  <= '0;
+    end else begin
+      s12_valid     <= s11_valid;
+      s12_sof       <= s11_valid & s11_sof;
+      s12_eol       <= s11_valid & s11_eol;
+      s12_pixel     <= s11_pixel;
+      pix_out_valid <= s12_valid;
+      pix_out_sof   <= s12_sof;
+      pix_out_eol   <= s12_eol;
+      pix_out_data  <= s12_pixel;
+    end
+  end
+
+endmodule
