@@ -77,8 +77,12 @@ candidates that lies inside the window and is not flagged:
    ``c + x - 3`` is even, else ``(y, x - 1)``;
 2. the vertical cluster mate, chosen alike from the virtual row ``r + y - 3``;
 3. the diagonal cluster mate (both moves);
-4. ``(y, x + 4)`` when x is below 3, ``(y, x - 4)`` when x is above 3;
-5. ``(y + 4, x)`` when y is below 3, ``(y - 4, x)`` when y is above 3.
+4. ``(y, x + 4)`` when x is below 3, ``(y, x - 4)`` when x is above 3, and
+   for x equal to 3, ``(y, 0)`` when the virtual column c is even, else
+   ``(y, 6)``;
+5. ``(y + 4, x)`` when y is below 3, ``(y - 4, x)`` when y is above 3, and
+   for y equal to 3, ``(0, x)`` when the virtual row r is even, else
+   ``(6, x)``.
 
 Each candidate has the colour of the tap. A tap with no qualifying candidate
 reads 0. The replaced window is called ``P[y][x]``; ``P[3][3]`` is the centre
@@ -124,8 +128,10 @@ direction strip
 ========= ===========================
 
 ``S_X`` and ``n_X`` are the sum and the count of the strip's taps of colour X,
-``S_Y`` and ``n_Y`` those of colour Y. Every strip holds both colours. The mean
-of a sum is ``(S * R[n] + 2048) >> 12`` with ``R[n] = (8192 + n) div (2 n)``.
+``S_Y`` and ``n_Y`` those of colour Y. Every strip tap counts, flagged or not,
+with its value in P. Every strip holds both colours. The mean of a sum is
+``(S * R[n] + 8192) >> 14`` with ``R[n] = (32768 + n) div (2 n)``, which gives
+the exact value for any set of equal taps up to the largest count of 21.
 The estimate along d is ``E_d = clip(P0 + mean_X - mean_Y)`` where X differs
 from Y, and ``E_d = P0`` where they are equal.
 
@@ -168,7 +174,9 @@ and then::
     y   = sum_k w2[k] * q_k + b2
     res = y >> s2          (arithmetic)
 
-When ``cnn_enable`` is clear, ``res`` is 0. The output pixel is
+``a_k`` lies between -1,211,264 and 1,202,056 (22 bits signed), and ``y``
+between -195,968 and 194,692 at C = 5 (19 bits signed), so only ``q_k`` and
+the output saturate. When ``cnn_enable`` is clear, ``res`` is 0. The output pixel is
 ``clip(M + res)``.
 
 Pipeline and latency

@@ -1,0 +1,44 @@
+{
+  "top": "rmsc",
+  "files": [
+    "rtl/rmsc_clock_gate.sv",
+    "rtl/rmsc_sync.sv",
+    "rtl/rmsc_reset_sync.sv",
+    "rtl/rmsc_lb_ram.sv",
+    "rtl/rmsc_weight_ram.sv",
+    "rtl/rmsc_pdaf_ram.sv",
+    "rtl/rmsc_frame_control.sv",
+    "rtl/rmsc_line_buffer.sv",
+    "rtl/rmsc_window.sv",
+    "rtl/rmsc_pdaf_map.sv",
+    "rtl/rmsc_gradient.sv",
+    "rtl/rmsc_estimate.sv",
+    "rtl/rmsc_classifier.sv",
+    "rtl/rmsc_cnn.sv",
+    "rtl/rmsc_ring_client.sv",
+    "rtl/rmsc_config.sv",
+    "rtl/rmsc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pix_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rmsc_tb",
+    "files": ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram7_128x64.sv", "tb/rmsc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rmsc_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "blocks/rmsc/setup.tcl", "sdc": ["constraints/rmsc_func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kilocycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Advanced Bayer interpolation on FPGA: higher-order interpolation with a weighted median classifier"]}
+}

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+reading of the plan and the requirements later added cases C1 to C5. Each
+fault below was fixed in the plan before the RTL was written, and each has a
+test or run that covers it. The bench runs are described in the test plan
+(doc/verification.rst).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With toggle handshakes and synchronous resets, a reset of one domain
+       alone puts the two sides out of step. After an odd number of
+       transfers a ring reset makes the pixel side see a new transfer and load
+       defaults, and a pixel reset during a pending weight write lets the ring
+       side answer OK for a write that never happens.
+     - Four-phase request and acknowledge with idle levels equal to the reset
+       values. Held data has no reset. The pixel side acts only while its
+       synchronised request is high, and each side ignores a level change it
+       is not waiting for.
+     - Bench runs ``pix_reset`` and ``ring_reset``: each domain reset alone,
+       idle and with a write pending, after odd and even numbers of
+       transfers, with the response kinds, the word read back and the next
+       frame's configuration checked.
+   * - R2
+     - high
+     - Shifting the window on idle cycles after ``eol`` puts a dummy column
+       into it when the next line starts with a gap, so outputs 0 to 3 of the
+       line are wrong. Not shifting instead makes the old outputs wait for new
+       pixels and breaks the latency bound for gaps over three cycles.
+     - The window shifts only on valid pixels. The last three outputs of a line
+       are formed in the three cycles after ``eol`` from the window with a
+       column offset of 1 to 3.
+     - Bench run ``gaps`` at W = 64 and 4096 with gaps of 1 to 5 cycles
+       around the first pixels of a line, every pixel compared and the latency
+       margin checked.
+   * - R3
+     - high
+     - A flagged centre pixel at a native position reached the CNN raw, so its
+       output moved with the flagged value although flagged pixels must always
+       be interpolated.
+     - Every flagged tap is replaced by an unflagged tap of the same colour by
+       a stated rule, once, at stage 4, ahead of both the estimates and the
+       CNN (see C2).
+     - Bench run ``flags``: a frame with flagged pixels at all 16 tile
+       positions, run with the flagged values at 0 and at 1023; the outputs
+       must be equal.
+   * - R4
+     - high
+     - The kit update bans every AOI and OAI cell that the platform allows.
+       Their xp5 twins are about 9 ps slower, and the extra M1 to M4
+       capacitance costs about 1 ps a gate, so a path frozen at +20 ps ends
+       near -18 ps before repair.
+     - The project keeps its own don't-use list. A trial ECO on the first
+       routed database sets the frozen setup target, and SLVT is kept under
+       20% for Vt headroom.
+     - Trial ECO timing run on the first routed database (runs/).
+   * - R5
+     - medium
+     - With two-flop synchronous reset synchronisers the valid outputs fall
+       three edges after the reset port does, the ring takes slots for 12 ns
+       after ``ring_rst_n`` falls, and a transfer in the first cycle after
+       release is lost.
+     - Reset synchronisers with asynchronous assertion and synchronous
+       release, followed by two plain flops (see C1), and reset windows
+       stated in edges of each domain's clock.
+     - Bench runs ``pix_reset`` and ``ring_reset``: valid outputs at each edge
+       after assertion, and a ``sof`` or ring slot on each of the first edges
+       after release, against the interface specification.
+   * - R6
+     - medium
+     - With back-to-back lines the weight macros are read on every shift, so
+       a ring write waits up to a frame while the client answers retry to
+       every request, registers included.
+     - Weight reads only for outputs that are formed, posted memory writes,
+       register accesses never blocked, and the longest wait stated.
+     - Bench run ``stream_load``: a gain set and a map page loaded while
+       streaming with back-to-back lines and with gaps, every response and
+       wait recorded and every pixel compared.
+   * - R7
+     - medium
+     - Gain set and map page crossed in separate handshakes, so a ``sof``
+       between them started a frame with the new set and the old page.
+     - A commit register. The whole configuration crosses in one transfer and
+       becomes active at the first ``sof`` after the transfer has completed.
+     - Bench run ``commit``: ``sof`` forced between register handshakes and
+       right after a commit.
+   * - R8
+     - medium
+     - A clock-gated configuration bank with a synchronous reset sees no edge
+       during reset, so it stays unknown at power-up and keeps old values
+       after a ring reset.
+     - Every clock gate's enable includes its domain's synchronised reset.
+     - The four-state Icarus reset run, bench run ``defaults`` from power-up
+       with no ring writes, and ``ring_reset`` with reads of the defaults.
+   * - C1
+     - high
+     - The asynchronously asserted output of the reset synchroniser fed the
+       synchronous resets and gate enables directly. If ``ring_rst_n`` falls
+       just before an edge, some flops of a forwarded slot can reset and
+       others not, so a forwarded write leaves with hop 0 and address 0.
+       Zero-delay simulation resets all flops together and shows nothing.
+     - Two plain flops after the asynchronous pair, whose output alone drives
+       resets and gate enables. The reset windows were restated: reset from
+       the third edge after the fall, release on the fifth edge after the
+       rise.
+     - Crossing check ``reset`` scheme in sign-off; bench runs ``pix_reset``
+       and ``ring_reset`` check the stated edges.
+   * - C2
+     - high
+     - Flagged taps were replaced only in the CNN's copy, so the estimates
+       still averaged raw phase-detect values. A flat field at 400 with two
+       flagged taps at 200 gave 300 instead of 400.
+     - Flagged taps are replaced once, at a new stage 4, for both paths. The
+       flags stay with the taps for the gradients. The pipeline grows from 12
+       to 13 stages of the 15 allowed.
+     - Bench run ``flags`` (flagged values at 0 and 1023 give equal outputs
+       at every pixel, not only at flagged positions).
+   * - C3
+     - medium
+     - After a pixel-only reset the pending and active copies were at their
+       defaults, and the ring side resent them only later, so the first frame
+       ran silently on default width, gain set and page.
+     - A configuration-valid flag in the pixel domain, cleared by reset and set
+       by a transfer. While it is low the ring side resends the committed copy
+       by itself, memory accesses are answered retry, and a frame whose
+       ``sof`` arrives is discarded.
+     - Bench run ``pix_reset``: ``sof`` on each of the first edges after the
+       reset window, the discarded frames and the first correct frame
+       checked.
+   * - C4
+     - medium
+     - A posted weight write that had been answered OK was lost when the pixel
+       domain was reset before the macro was written, and the client could
+       then answer retry to every later memory access.
+     - The ring side keeps the word, the address and the pending flag until
+       the pixel side reports the macro written, and the pixel side makes the
+       write again after its reset.
+     - Bench run ``pix_reset``: pixel reset during a pending write, then the
+       word read back and a frame that uses it.
+   * - C5
+     - medium
+     - The two instances answer with the same kind, hop and address, so the
+       master could take one instance's read data for the other's.
+     - A response leaves its client with hop 0, and every client increments
+       the hop of a response that it forwards, so the master counts the
+       clients between sender and itself.
+     - Bench run ``ring``: own responses leave with hop 0, forwarded responses
+       with hop plus 1.
