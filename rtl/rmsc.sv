@@ -171,12 +171,172 @@ module rmsc #(
   logic [489:0] s4_taps;
   logic [48:0]  s4_flags;
 
-  // FRONT END INSTANCES
+  logic        fe_frame_active;
+  logic        fe_column_shift;
+  logic [12:0] fe_column;
+  logic        fe_line_end;
+  logic [9:0]  fe_s1_data;
+  logic [59:0] fe_stored_column;
+  logic [6:0]  fe_column_flags;
+  logic [2:0]  fe_shift_row_up;
+  logic [2:0]  fe_shift_row_down;
+  logic        fe_form_valid;
+  logic [48:0] fe_form_column_select;
+  logic [1:0]  fe_form_tile_row;
+  logic [1:0]  fe_form_tile_col;
+  logic        fe_form_sof;
+  logic        fe_form_eol;
+  logic [1:0]  fe_form_gain;
+  logic        fe_form_cnn_enable;
+
+  rmsc_frame_control u_frame_control (
+    .clk                (pix_clk),
+    .rst_n              (pix_rst_sync_n),
+    .scan_en            (scan_en),
+    .pix_in_valid       (pix_in_valid),
+    .pix_in_data        (pix_in_data),
+    .pix_in_sof         (pix_in_sof),
+    .pix_in_eol         (pix_in_eol),
+    .cfg_pend_valid     (cfg_pend_valid),
+    .cfg_act_width      (cfg_act_width),
+    .cfg_act_height     (cfg_act_height),
+    .cfg_act_gain       (cfg_act_gain),
+    .cfg_act_cnn_enable (cfg_act_cnn_enable),
+    .frame_start        (frame_start),
+    .err_short_line     (err_short_line),
+    .err_long_line      (err_long_line),
+    .err_early_sof      (err_early_sof),
+    .err_stray_pixel    (err_stray_pixel),
+    .frame_active       (fe_frame_active),
+    .column_shift       (fe_column_shift),
+    .column             (fe_column),
+    .line_end           (fe_line_end),
+    .s1_data            (fe_s1_data),
+    .shift_row_up       (fe_shift_row_up),
+    .shift_row_down     (fe_shift_row_down),
+    .form_valid         (fe_form_valid),
+    .form_column_select (fe_form_column_select),
+    .form_tile_row      (fe_form_tile_row),
+    .form_tile_col      (fe_form_tile_col),
+    .form_sof           (fe_form_sof),
+    .form_eol           (fe_form_eol),
+    .form_gain          (fe_form_gain),
+    .form_cnn_enable    (fe_form_cnn_enable)
+  );
+
+  rmsc_line_buffer u_line_buffer (
+    .clk           (pix_clk),
+    .rst_n         (pix_rst_sync_n),
+    .scan_en       (scan_en),
+    .frame_start   (frame_start),
+    .frame_active  (fe_frame_active),
+    .column_shift  (fe_column_shift),
+    .column        (fe_column),
+    .pixel         (fe_s1_data),
+    .width         (cfg_act_width),
+    .stored_column (fe_stored_column)
+  );
+
+  rmsc_pdaf_map u_pdaf_map (
+    .clk            (pix_clk),
+    .rst_n          (pix_rst_sync_n),
+    .scan_en        (scan_en),
+    .frame_start    (frame_start),
+    .frame_active   (fe_frame_active),
+    .line_end       (fe_line_end),
+    .column         (fe_column[5:0]),
+    .page           (cfg_act_page),
+    .pd_enable      (cfg_act_pd_enable),
+    .map_ring_req   (map_ring_req),
+    .map_ring_we    (map_ring_we),
+    .map_ring_addr  (map_ring_addr),
+    .map_ring_wdata (map_ring_wdata),
+    .map_ring_grant (map_ring_grant),
+    .map_ring_rdata (map_ring_rdata),
+    .column_flags   (fe_column_flags)
+  );
+
+  rmsc_window u_window (
+    .clk                (pix_clk),
+    .rst_n              (pix_rst_sync_n),
+    .scan_en            (scan_en),
+    .column_shift       (fe_column_shift),
+    .stored_column      (fe_stored_column),
+    .pixel              (fe_s1_data),
+    .column_flags       (fe_column_flags),
+    .shift_row_up       (fe_shift_row_up),
+    .shift_row_down     (fe_shift_row_down),
+    .form_valid         (fe_form_valid),
+    .form_column_select (fe_form_column_select),
+    .form_tile_row      (fe_form_tile_row),
+    .form_tile_col      (fe_form_tile_col),
+    .form_sof           (fe_form_sof),
+    .form_eol           (fe_form_eol),
+    .form_gain          (fe_form_gain),
+    .form_cnn_enable    (fe_form_cnn_enable),
+    .s3_valid           (s3_valid),
+    .s3_tile_row        (s3_tile_row),
+    .s3_tile_col        (s3_tile_col),
+    .s3_gain            (s3_gain),
+    .s3_cnn_enable      (s3_cnn_enable),
+    .s4_valid           (s4_valid),
+    .s4_sof             (s4_sof),
+    .s4_eol             (s4_eol),
+    .s4_tile_row        (s4_tile_row),
+    .s4_tile_col        (s4_tile_col),
+    .s4_tile_onehot     (s4_tile_onehot),
+    .s4_taps            (s4_taps),
+    .s4_flags           (s4_flags)
+  );
 
   // ESTIMATE AND CLASSIFIER
   logic [9:0] s9_median;
 
-  // ESTIMATE INSTANCES
+  logic        s5_valid;
+  logic        s6_valid;
+  logic        s7_valid;
+  logic        s8_valid;
+  logic [1:0]  s8_direction;
+  logic [39:0] s8_estimates;
+
+  rmsc_estimate u_estimate (
+    .pix_clk        (pix_clk),
+    .pix_rst_sync_n (pix_rst_sync_n),
+    .scan_en        (scan_en),
+    .s4_valid       (s4_valid),
+    .s4_tile_onehot (s4_tile_onehot),
+    .s4_taps        (s4_taps),
+    .s5_valid       (s5_valid),
+    .s6_valid       (s6_valid),
+    .s7_valid       (s7_valid),
+    .s8_valid       (s8_valid),
+    .s8_estimates   (s8_estimates)
+  );
+
+  rmsc_gradient u_gradient (
+    .pix_clk        (pix_clk),
+    .pix_rst_sync_n (pix_rst_sync_n),
+    .scan_en        (scan_en),
+    .s4_valid       (s4_valid),
+    .s5_valid       (s5_valid),
+    .s6_valid       (s6_valid),
+    .s7_valid       (s7_valid),
+    .s4_row_odd     (s4_tile_row[0]),
+    .s4_column_odd  (s4_tile_col[0]),
+    .s4_taps        (s4_taps),
+    .s4_flags       (s4_flags),
+    .s8_direction   (s8_direction)
+  );
+
+  rmsc_classifier u_classifier (
+    .pix_clk        (pix_clk),
+    .pix_rst_sync_n (pix_rst_sync_n),
+    .scan_en        (scan_en),
+    .s8_valid       (s8_valid),
+    .s8_direction   (s8_direction),
+    .s8_estimates   (s8_estimates),
+    .s9_median      (s9_median)
+  );
 
   // CNN RESIDUAL
   logic       s11_valid;
@@ -184,7 +344,33 @@ module rmsc #(
   logic       s11_eol;
   logic [9:0] s11_pixel;
 
-  // CNN INSTANCES
+  rmsc_cnn #(
+    .CNN_CHANNELS (CNN_CHANNELS)
+  ) u_cnn (
+    .pix_clk        (pix_clk),
+    .pix_rst_n      (pix_rst_sync_n),
+    .scan_en        (scan_en),
+    .s3_valid       (s3_valid),
+    .s3_tile_row    (s3_tile_row),
+    .s3_tile_col    (s3_tile_col),
+    .s3_gain        (s3_gain),
+    .s3_cnn_enable  (s3_cnn_enable),
+    .s4_valid       (s4_valid),
+    .s4_sof         (s4_sof),
+    .s4_eol         (s4_eol),
+    .s4_taps        (s4_taps),
+    .s9_median      (s9_median),
+    .wgt_ring_req   (wgt_ring_req),
+    .wgt_ring_we    (wgt_ring_we),
+    .wgt_ring_addr  (wgt_ring_addr),
+    .wgt_ring_wdata (wgt_ring_wdata),
+    .wgt_ring_grant (wgt_ring_grant),
+    .wgt_ring_rdata (wgt_ring_rdata),
+    .s11_valid      (s11_valid),
+    .s11_sof        (s11_sof),
+    .s11_eol        (s11_eol),
+    .s11_pixel      (s11_pixel)
+  );
 
   // TRANSPORT AND OUTPUT REGISTERS
   logic       s12_valid;
