@@ -73,8 +73,11 @@ Framing errors
 
 The block checks each frame against W and H. On an error it sets a sticky bit
 in ``STATUS``, abandons the frame, and produces no further output for it:
-nothing that leaves the output register later than 13 cycles after the pixel
-that shows the error entered. Every output pixel that does leave is correct.
+nothing that would leave 13 or more cycles after the pixel that shows the
+error entered. Every output pixel that does leave is correct. After a short
+or long line the block ignores every pixel until the next ``sof`` and flags
+nothing more, and that ``sof`` is not an early one. A ``sof`` pixel is checked
+as column 0 of its own frame, so a ``sof`` with ``eol`` is a short line.
 
 ====================== ===================================================== ==============================
 error                  seen when                                             then
@@ -85,8 +88,13 @@ early ``sof`` (bit 2)  ``sof`` before the previous frame's drain has ended   old
 stray pixel (bit 3)    a valid pixel without ``sof`` while no frame is open  pixel ignored
 ====================== ===================================================== ==============================
 
-A frame is open from its ``sof`` to the last ``eol`` of line ``H - 1``. A
-pixel with both ``sof`` and an error of another kind is taken as a ``sof``.
+A frame is open from its ``sof`` to the last ``eol`` of line ``H - 1``, and
+its drain ends 3 W cycles after that ``eol``. A ``sof`` in cycle T + 3 W or
+earlier, T being the cycle of that ``eol``, is an early ``sof``; from T + 3 W + 1
+on it starts a frame normally, and the last three outputs of line H - 1 are
+still formed. A ``sof`` that arrives while no configuration is held abandons an
+open frame without an error. Values of W outside 64 to 4096 or not a multiple
+of 4 are checked against the stream, but the output is then undefined.
 
 Register ring
 -------------
@@ -152,7 +160,11 @@ Memory accesses
 Memory writes are posted. The ring side keeps the staged word, the address and
 a pending flag until the pixel domain reports the macro written; while
 pending, every further memory access (a lane write included) is answered
-retry, and register accesses are served. If the pixel domain is reset while a
+retry, and register accesses are served. Pending includes the end of the
+handshake, so for up to two ring cycles after MEMORY reads 0 a memory access
+can still be answered retry. Staging lanes keep their contents through a ring
+reset, and a write to COMMIT commits whatever data it carries. A write of 0 to
+STATUS sends no transfer. If the pixel domain is reset while a
 write is pending, the write is made again after the reset.
 
 The pixel path reads the weight macros for every output pixel that is formed
@@ -175,7 +187,8 @@ copy unchanged. A commit during a transfer is sent after it.
 After its reset the pixel domain holds no valid configuration. The ring side
 sees this and sends the committed copy again by itself (the defaults after a
 ring reset). The pixel domain holds a valid configuration from the end of
-that transfer, typically 30 to 40 ``pix_clk`` cycles after its reset window.
+that transfer, about 15 ``pix_clk`` cycles after its reset window when the
+pixel domain is reset alone, and about 20 when both are released together.
 
 Resets
 ------

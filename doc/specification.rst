@@ -191,30 +191,34 @@ after the line's ``eol`` is in stage 2, whatever arrives then. The bound of
 three line periods plus 18 cycles therefore holds with a margin of 2 cycles
 for back-to-back lines, and for any gap at the start of a line.
 
-===== ===================================== =====================================
-stage estimate and classifier path          CNN path
-===== ===================================== =====================================
+Each row names what the stage's register holds.
+
+===== ============================================ ==============================================
+stage estimate and classifier path                 CNN path
+===== ============================================ ==============================================
 1     input register at the west pins
-2     window shift on each valid pixel, line-buffer data and the new column's flags
-3     bordered window (border replacement and column offset), flags, tile position
-4     flagged-tap replacement; one-hot tile-position selects; CNN tap copy
-5     gradient terms; strip sums             weight word at the macro pins; multiply
-6     gradient sums; means                   9-term sums and bias
-7     scores and direction; estimates        ReLU and requantization
-8     sort four estimates                    1x1 multiply
-9     pick by rank of the doubled estimate   1x1 sum and bias
-10    hold                                   residual shift
-11    add the residual, clip
+2     window (rows outside the frame replaced as each column enters), flags, formation control
+3     bordered window (column replacement and the offsets of a line's last three outputs)
+4     flagged-tap replacement, one-hot tile-position selects, CNN tap copy, ``cnn_enable``
+5     flag-masked gradient terms; line sums         weight word at the macro pins; taps and negatives
+6     gradient partial sums; strip sums, reciprocals Booth rows of the first layer in carry-save form
+7     gradient sums; products, X minus Y            ``a_k``
+8     scores and direction; clipped estimates       ``q_k``
+9     rank and pick (the median M)                  output-layer sum and carry
+10    M held                                        residual ``y >> s2``
+11    ``clip(M + res)``
 12    transport east
 13    output register at the east pins
-===== ===================================== =====================================
+===== ============================================ ==============================================
 
 Stage 4 replaces flagged taps for both paths, one stage more than the first
 plan, so 13 of the 15 available stages are used.
 
 After the last line of a frame, the block drains three further lines from the
 stored lines, one pixel a cycle, starting in the cycle after the last ``eol``.
-These virtual lines take the rows that the border rule gives. The source must
+These virtual lines take the rows that the border rule gives. The drain has
+ended once the pixel standing for (H + 2, W - 1) has entered, 3 W cycles after
+the last ``eol``. The source must
 leave at least ``3 W + 32`` cycles between the last ``eol`` of a frame and the
 next ``sof``.
 
@@ -226,8 +230,8 @@ macro               count use
 =================== ===== ========================================================
 ``fakeram_256x128`` 8     line buffer; bank ``b = column div 512``; word
                           ``(column mod 512) div 2`` holds columns ``2k`` and
-                          ``2k + 1`` of the six stored lines (bits 119:0, 10 bits
-                          a pixel, line-major); bits 127:120 are written 0
+                          ``2k + 1`` of the six stored lines; bits 127:120 are
+                          written 0
 ``fakeram7_64x256`` 2     CNN weights, 64 words of 512 bits; macro 0 holds bits
                           255:0, macro 1 bits 511:256
 ``fakeram7_128x64`` 1     phase-detect map; word ``64 page + row``, bit = column
@@ -235,15 +239,24 @@ macro               count use
 
 Each macro sits behind a wrapper (``rmsc_lb_ram``, ``rmsc_weight_ram``,
 ``rmsc_pdaf_ram``) and has a behavioural model of our own in tb/, because the
-kit ships none or one that ORs writes. Line-buffer reads are prefetched two
-words ahead of the input column, and reads and writes alternate on even and
-odd cycles, so each macro sees at most one access a cycle. The written word is
-the word read for the same column pair with the lines moved up by one and the
-new input pixels added.
+kit ships none or one that ORs writes.
+
+In a line-buffer word, stored line k (0 the oldest, 5 the newest) holds its
+even column at bits ``20 k + 9`` to ``20 k`` and its odd column at bits
+``20 k + 19`` to ``20 k + 10``. The written word is the read word shifted down
+by 20 bits with the new column pair as line 5. The read pointer stays two
+words ahead of the word that feeds the window. Reads use even cycles and
+writes odd cycles of a free-running phase, so each macro sees at most one
+access a cycle. A read is made in every even cycle while a frame is open or
+draining, and is kept in its channel's pair register only when the current
+word moves on in that cycle or the next. At a ``sof`` the pointer restarts at
+word 2, because the stored rows of line 0 are never read.
 
 The pixel path reads the weight memory once for each output pixel that is
-formed, and the map once a line. A ring access to a macro takes the first
-cycle with no such read.
+formed, whether or not ``cnn_enable`` is set. It reads the map twice in the
+first line of a frame (rows 0 and 1) and once after every later line end,
+drained lines included. A ring access to a macro takes the first cycle with no
+such read.
 
 Clocks and resets
 -----------------

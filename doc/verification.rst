@@ -1,0 +1,254 @@
+Lowan-RMSC verification
+=======================
+
+The block is verified by one self-checking testbench, ``tb/rmsc_tb.sv``
+(module ``rmsc_tb``), written from the specification and the interface
+specification. It works only through the ports of ``rmsc``, instantiated with
+its default parameters, and the macros are simulated from the behavioural
+models in ``tb/macros``. Expected pixels come from the reference model
+(``model/rmsc_model.py``), whose generator writes the cases in
+``tests/cases``. A run is chosen with ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL`` after the reasons.
+
+Bench
+-----
+
+The bench has four parts, all in the one module.
+
+- The pixel source drives the input stream on the falling edge of ``pix_clk``,
+  with back-to-back lines, fixed gap patterns or random gaps, and records the
+  cycle on which each pixel is sampled. Fields other than ``valid`` carry
+  random values on idle cycles.
+- The output checker compares every output pixel, its ``sof`` and its ``eol``
+  with the case's expected frame, in order, and checks the cycle on which it
+  leaves.
+- The ring master sends one slot per ``ring_clk`` cycle: its own requests
+  first, then foreign traffic when a run asks for it. Retried requests are sent
+  again. Lanes below the last of a memory word are sent back to back, and the
+  last lane only after all of them are accepted.
+- The slot monitor checks every slot that leaves the block against the one
+  that entered two edges earlier.
+
+The pixel clock runs at the period that ``+period_ns`` gives (1.000 ns), the
+ring clock at ``+ring_ns`` (4.000 ns by default), a quarter of a nanosecond
+off the pixel edges. A watchdog ends every run.
+
+Checks in every run
+-------------------
+
+These apply to every run, in addition to the run's own checks.
+
+- Every output pixel equals the model's, with ``sof`` on pixel (0, 0) and
+  ``eol`` on the last pixel of each line. Nothing leaves when no frame is
+  expected, and every expected frame is complete at the end of the run.
+- Output pixel (r, c) for c up to W - 4 leaves exactly 13 cycles after input
+  pixel (r + 3, c + 3) was sampled, and the last three pixels of a line 14, 15
+  and 16 cycles after the ``eol`` of line r + 3 (interface, Pixel streams).
+- Every slot follows the ring rules of the interface: requests with a hop
+  are forwarded with the hop less 1, responses with the hop plus 1 (held at
+  15), own responses leave with hop 0 and the request's address, write and
+  retry responses carry data 0, a memory read is never answered in its own
+  slot, and its response appears only in a slot that entered empty.
+- Within a reset window the domain's valid output is 0, and nothing is sent to
+  the block (interface, Resets).
+- The first slot after power-up gives the ring latency, which must be two
+  edges.
+
+The first 12 pixel mismatches and the first 8 timing errors are printed with
+frame, row, column, expected and received values.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - Weights and both map pages loaded through the ring, then the two
+       frames of ``workload`` (W 4096, H 8) with back-to-back lines and the
+       shortest vertical blanking. The second frame's configuration is
+       committed while the first streams.
+     - Every pixel, and the figures ``pixels_per_kilocycle`` and
+       ``latency_margin_cycles``. The run's activity gives the power figure.
+     - throughput, latency
+   * - ``gaps``
+     - Frame 0 of ``workload`` and frames 0 and 1 of ``narrow`` with gaps of
+       1 to 5 cycles after ``eol`` and between the first four pixels of a
+       line, in six patterns that change from line to line.
+     - Every pixel, its exact timing, and a latency margin of at least 0 for
+       every pixel.
+     - R2
+   * - ``flags``
+     - The two frames of ``flags``, equal but for the flagged pixels (0 in
+       one, 1023 in the other, at all 16 tile positions).
+     - Both frames against the model, and equal to each other at every
+       pixel.
+     - R3, C2
+   * - ``pix_reset``
+     - Three pixel resets alone: in mid-frame with a weight write pending
+       after an odd number of memory transfers, idle with the last lane of a
+       write sampled just after the reset port falls after an even number,
+       and idle with nothing pending. A frame starts on the fifth, sixth and
+       seventh edge after the rise. The pending writes repair two words that
+       frame 1 reads, which held wrong data before.
+     - Valid outputs on each edge after the fall, retry to a memory read
+       during the reset while registers are served, the discarded frames
+       (no output, no error), the automatic resend (the next frame is correct
+       with no commit), MEMORY, and each word read back and used by a frame.
+     - R1, R5, C3, C4
+   * - ``ring_reset``
+     - Two ring resets alone in mid-frame with foreign traffic on half the
+       slots, after an even and an odd number of configuration transfers, the
+       second with a weight write pending. Slots are sent on the fifth, sixth
+       and seventh edge after the rise.
+     - The window, the answers to those three slots (defaults, then a write
+       taking effect), every register's default, the frames on both sides of
+       the reset with no new commit, the pending word (either old or new,
+       never mixed) and the first word of the active gain set.
+     - R1, R5, R8
+   * - ``stream_load``
+     - Gain set 1 of ``narrow`` loaded while frame 0 streams with
+       back-to-back lines, then gain set 3 and map page 1 of ``edges`` while
+       its frame 0 streams with random gaps. Frames repeat until the load is
+       complete, then the frame that uses the new set follows.
+     - Each word's wait from its posted OK to MEMORY reading 0, against
+       ``(H + 3) W + 3`` plus 100 cycles, register reads served and checked
+       during every wait, a memory access retried during the wait, the count
+       of each response kind, and every pixel.
+     - R6
+   * - ``commit``
+     - Frames 0, 1 and 2 of ``narrow``. SELECT and ENABLE are written between
+       frames with a STATUS clear between them, then COMMIT with a ``sof`` on
+       the first pixel edge after the ring edge that samples it, then a
+       second commit sent while the first transfer is busy, then a frame as
+       soon as COMMIT reads not busy.
+     - The frames before and right after a commit run wholly on the old
+       configuration, the next frame wholly on the new one, and of two
+       commits the second is the one that stays.
+     - R7
+   * - ``defaults``
+     - Power-up with no ring write, then the ``defaults`` frame.
+     - Register defaults, the frame against the model.
+     - R8
+   * - ``framing``
+     - The ``defaults`` frame with a short line, a long line, an early
+       ``sof`` in mid-frame and in the drain, a stray pixel when idle and in
+       the drain, and a correct frame after each.
+     - STATUS bits and their clearing, the abandoned frame's outputs (a
+       prefix of the model's frame, none later than 13 cycles after the
+       pixel that shows the error), and the next frame.
+     - framing rules
+   * - ``ring``
+     - Register writes and reads, unmapped addresses, 219 foreign slots of
+       every kind and hop, a commit followed at once by a COMMIT read, a
+       weight read and a weight write behind a streaming frame with 70% of
+       the slots full, lanes staged for one word before a read and before
+       the last lane of another, and memory accesses during a pixel reset.
+     - Field values, forwarding, unmapped reads as 0, COMMIT busy in the next
+       slot, MEMORY bits, retries while a memory access is pending and while
+       the pixel domain is in reset, the read response in an empty slot and
+       its wait, reads from the macro and not the staging register, staged
+       lanes written with another word's last lane, the words read back.
+     - C5, ring rules
+   * - ``random``
+     - The four frames of ``narrow`` and the ``tall`` frame (H 72) with
+       random gaps, foreign traffic on 30% of the slots, and random register
+       reads, weight reads and writes of words of unused gain sets.
+     - Every pixel, every response, each word read against what was written.
+     - mixed traffic
+
+Figures
+-------
+
+The ``workload`` run prints two figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - definition
+   * - ``pixels_per_kilocycle``
+     - Output pixels times 1000, over the cycles from the first to the last
+       output pixel of each line, inclusive, summed over all lines of both
+       frames. A line that leaves without a gap gives 1000.
+   * - ``latency_margin_cycles``
+     - The least, over all pixels, of three line periods plus 18 less the
+       cycles from the pixel's input port cycle to its output port cycle. A
+       line period is the number of cycles between the first pixels of two
+       consecutive input lines. For the drained lines the block's own lines
+       are taken to start one cycle after the last ``eol``, one after
+       another.
+
+Readings of the specification
+-----------------------------
+
+Where the specification can be read more than one way, the bench takes the
+following readings.
+
+- Cycles are counted as for the pixel stream, whose 13 registers give 13
+  cycles: a value is taken to enter on the edge that samples it and to leave
+  on the edge that samples it downstream. A ring slot sampled on edge N is
+  therefore launched on edge N + 1 and leaves on edge N + 2. Reset windows
+  are counted in edges on which the block's registers change, so the valid
+  outputs launched from the third edge after the fall are 0, and the first
+  input is sampled on the fifth edge after the rise.
+- The lines drained after the last ``eol`` (at cycle T) are treated as input
+  lines whose pixel (H + k, j) entered on cycle T + 1 + kW + j, so the drained
+  outputs follow the same 13-cycle and 14 to 16-cycle rule. With
+  back-to-back lines this gives the stated margin of 2 cycles for every pixel.
+- An output pixel that needs an input pixel after a gap inside a line must
+  wait for it, so no bound of three line periods plus 18 holds for it when the
+  gap is longer than 2 cycles. The ``gaps`` run checks the exact timing rule
+  for every pixel and counts the latency margin at the pixel's own column,
+  without the cycles that the output waits for a late input pixel. Gaps before
+  the first pixel of a line need no such allowance.
+- A ``sof`` sampled within one pixel cycle after the ring edge that samples a
+  COMMIT write must start a frame on the old configuration, since no
+  transfer can have completed by then. A ``sof`` after COMMIT reads not busy
+  must start one on the new configuration.
+- COMMIT bit 0 reads 1 in the slot right after a COMMIT write.
+- A frame is open only until its last ``eol``, so a valid pixel without
+  ``sof`` in the drain is a stray pixel. It sets STATUS bit 3 and is ignored,
+  and the drain completes.
+- A ring reset alone sends no transfer, so the next ``sof`` still takes the
+  configuration that the pixel domain held before the reset.
+- The longest wait of a memory access is ``(H + 3) W + 3`` cycles plus the
+  handshake, for which the bench allows 100 pixel cycles, measured from the
+  OK of the last lane to the first MEMORY read that shows the write made.
+- The last lane of a write sampled a quarter of a nanosecond after the pixel
+  reset port falls may be answered OK or retry. After OK the write must be
+  made after the reset. After retry the bench sends the word again. In both
+  cases the word is read back and used by the next frame.
+- The valid outputs on the first and second edge after the pixel reset port
+  falls may still carry pixels of the interrupted frame, and those must be
+  correct.
+- STATUS bits and their clearing cross from the pixel domain, so the bench
+  polls STATUS up to 40 times before it judges. After power-up it waits for
+  COMMIT to read not busy and 200 more cycles before the first ``sof``,
+  because the specification gives only a typical time for the automatic
+  transfer.
+- Register reads are compared on the field bits that the address map gives.
+
+Running the bench
+-----------------
+
+The sign-off command runs every entry of the ``bench`` table in
+``design.json``::
+
+    signoff run signoff/rmsc.toml --only design,bench
+
+For a single run, Verilator builds the bench directly, with models of the
+clock-gate and reset-synchroniser cells of the kit::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module rmsc_tb \
+        CELL_MODELS RTL_FILES tb/macros/*.sv tb/rmsc_tb.sv
+    obj_dir/Vrmsc_tb +test=gaps
+
+``+cases=FOLDER`` reads the cases from another folder, and ``+seed=N`` sets
+the ``random`` run's seed.
