@@ -424,7 +424,7 @@ def generate(name, seed, build, channels, destination):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases of Lowan-RMSC")
-    parser.add_argument("--channels", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--channels", type=int, default=3, choices=(3, 4, 5))
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     options = parser.parse_args()
 

@@ -91,7 +91,7 @@ def signed(value, bits):
     return value - (1 << bits) if (value >> (bits - 1)) & 1 else value
 
 
-def weight_fields(word, channels=4):
+def weight_fields(word, channels=3):
     return {
         "w1": [[signed((word >> (96 * k + 8 * i)) & 0xFF, 8) for i in range(9)] for k in range(channels)],
         "b1": [signed((word >> (96 * k + 72)) & 0xFFFF, 16) for k in range(channels)],
@@ -102,7 +102,7 @@ def weight_fields(word, channels=4):
     }
 
 
-def weight_arrays(weights, channels=4):
+def weight_arrays(weights, channels=3):
     fields = [weight_fields(word, channels) for word in weight_words(weights)]
     return {name: np.array([f[name] for f in fields], dtype=np.int64) for name in fields[0]}
 
@@ -119,7 +119,7 @@ def flag_bit(map_words, page, row, col):
 
 
 # ONE FRAME
-def frame_detail(frame, width, height, gain, page, pd_enable, cnn_enable, weights, map_words, channels=4):
+def frame_detail(frame, width, height, gain, page, pd_enable, cnn_enable, weights, map_words, channels=3):
     frame = np.asarray(frame, dtype=np.int64)
     if frame.shape != (height, width):
         raise ValueError(f"frame is {frame.shape}, configuration says {(height, width)}")
@@ -257,14 +257,14 @@ def frame_detail(frame, width, height, gain, page, pd_enable, cnn_enable, weight
     }
 
 
-def process_frame(frame, width, height, gain, page, pd_enable, cnn_enable, weights, map_words, channels=4):
+def process_frame(frame, width, height, gain, page, pd_enable, cnn_enable, weights, map_words, channels=3):
     return frame_detail(frame, width, height, gain, page, pd_enable, cnn_enable, weights, map_words, channels)["output"]
 
 
 # ONE PIXEL
 # A plain transcription of the function for one output pixel, kept apart from
 # the array version so that the two can be compared.
-def pixel_detail(frame, r, c, gain, page, pd_enable, cnn_enable, weights, map_words, channels=4):
+def pixel_detail(frame, r, c, gain, page, pd_enable, cnn_enable, weights, map_words, channels=3):
     frame = np.asarray(frame)
     height, width = frame.shape
 
@@ -421,7 +421,7 @@ def read_case(folder, channels=None):
     header, words = read_hex(folder / "frames.hex")
     if channels is None:
         found = re.search(r"channels (\d)", header)
-        channels = int(found.group(1)) if found else 4
+        channels = int(found.group(1)) if found else 3
     frames = [tuple(words[1 + 6 * f:7 + 6 * f]) for f in range(words[0])]
     lanes = read_hex(folder / "weights.hex")[1]
     map_lanes = read_hex(folder / "map.hex")[1]
@@ -466,7 +466,7 @@ def locate(frames, index):
 def main():
     parser = argparse.ArgumentParser(description="Lowan-RMSC reference model")
     parser.add_argument("--case", required=True, help="case folder, e.g. tests/cases/narrow")
-    parser.add_argument("--channels", type=int, help="CNN channels (default: from frames.hex, else 4)")
+    parser.add_argument("--channels", type=int, help="CNN channels (default: from frames.hex, else 3)")
     options = parser.parse_args()
     return 0 if check_case(options.case, options.channels) else 1
 

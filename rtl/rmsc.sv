@@ -1,6 +1,6 @@
 // Quad-Bayer to Bayer remosaic engine for one vertical stripe.
 module rmsc #(
-  parameter int CNN_CHANNELS = 4,
+  parameter int CNN_CHANNELS = 3,
   parameter int SCAN_CHAINS = 16
 ) (
   // PIXEL DOMAIN
