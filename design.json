@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=flags",
+      "+test=pix_reset +ring_ns=4.021",
+      "+test=ring_reset +ring_ns=3.987",
+      "+test=stream_load",
+      "+test=commit +ring_ns=4.013",
+      "+test=defaults",
+      "+test=framing",
+      "+test=ring",
+      "+test=random +seed=1 +ring_ns=3.993"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rmsc_model.py",

@@ -29,9 +29,11 @@ The bench has four parts, all in the one module.
 - The slot monitor checks every slot that leaves the block against the one
   that entered two edges earlier.
 
-The pixel clock runs at the period that ``+period_ns`` gives (1.000 ns), the
-ring clock at ``+ring_ns`` (4.000 ns by default), a quarter of a nanosecond
-off the pixel edges. A watchdog ends every run.
+The pixel clock runs at the period that ``+period_ns`` gives (1.000 ns) and
+the ring clock at ``+ring_ns`` (4.000 ns by default), starting a quarter of a
+nanosecond off the pixel edges. Runs with ring periods up to 0.6% off 4 ns
+move the phase between the two clocks from slot to slot. A watchdog ends
+every run.
 
 Checks in every run
 -------------------
