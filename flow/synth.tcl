@@ -41,8 +41,12 @@ foreach pattern $dont_use {
 }
 
 # READ AND ELABORATE
-set channels [expr {[info exists ::env(CNN_CHANNELS)] ? $::env(CNN_CHANNELS) : 4}]
-read_slang --keep-hierarchy --top rmsc -G CNN_CHANNELS=$channels {*}$::env(RTL_FILES)
+# The RTL's own CNN_CHANNELS stands unless a trial sets it.
+set parameter_args {}
+if {[info exists ::env(CNN_CHANNELS)]} {
+  lappend parameter_args -G CNN_CHANNELS=$::env(CNN_CHANNELS)
+}
+read_slang --keep-hierarchy --top rmsc {*}$parameter_args {*}$::env(RTL_FILES)
 hierarchy -check -top rmsc
 
 # COARSE SYNTHESIS
