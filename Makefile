@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BLOCK ?= rmsc
+BLOCK_DIR ?= blocks/$(BLOCK)
+RESULTS_DIR ?= build/$(BLOCK)
+NETLIST ?= $(RESULTS_DIR)/1_synth.v
+FUNC_SDC ?= constraints/$(BLOCK)_func.sdc
+SCAN_SWAP ?= flow/scan_swap.tcl
+SCAN_STITCH ?= flow/scan_stitch.tcl
+RTL_FILES := $(shell jq -r '.files | join(" ")' design.json)
+
+# Every OpenROAD run is pinned to the same thread count, so that runs repeat.
+THREADS := 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# A netlist given from elsewhere skips synthesis.
+SYNTH_TARGET ?= $(if $(filter $(RESULTS_DIR)/1_synth.v,$(NETLIST)),synth)
+
+export FLOW_HOME PYTHON_EXE BLOCK_DIR RESULTS_DIR NETLIST FUNC_SDC SCAN_SWAP SCAN_STITCH THREADS RTL_FILES
+export SYNTH_DIR = $(RESULTS_DIR)
+
+STAMPS = $(RESULTS_DIR)/stamps
+LOGS = $(RESULTS_DIR)/logs
+SETUP = flow/common.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
+RUN_OPENROAD = $(OPENROAD) -threads $(THREADS) -no_init -exit
+
+# STAGE RUNNER
+# A stage runs again only when the hash of its command and of its inputs'
+# content differs from the one stamped by its last good run.
+define run_stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sum=$$( { echo "$(strip $(4))"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  /usr/bin/time -f "$(1): %e s, peak %M kB" -o $(LOGS)/$(1).time $(4) > $(LOGS)/$(1).log 2>&1 \
+	    || { tail -30 $(LOGS)/$(1).log; cat $(LOGS)/$(1).time; exit 1; }; \
+	  cat $(LOGS)/$(1).time; \
+	  echo "$$sum" > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route finish views signoff-early check-floorplan
+
+synth:
+	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,$(RESULTS_DIR)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
+
+floorplan: $(SYNTH_TARGET)
+	$(call run_stage,floorplan,$(NETLIST) $(SETUP) $(SCAN_SWAP) flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl,$(RESULTS_DIR)/2_floorplan.odb,$(RUN_OPENROAD) flow/floorplan.tcl)
+
+place: floorplan
+	$(call run_stage,place,$(RESULTS_DIR)/2_floorplan.odb $(SETUP) $(SCAN_STITCH) flow/place.tcl flow/picture.py,$(RESULTS_DIR)/3_place.odb,$(RUN_OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call run_stage,cts,$(RESULTS_DIR)/3_place.odb $(SETUP) flow/cts.tcl $(BLOCK_DIR)/clock.tcl,$(RESULTS_DIR)/4_cts.odb,$(RUN_OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,route,$(RESULTS_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/picture.py,$(RESULTS_DIR)/5_route.odb,$(RUN_OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call run_stage,finish,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(RUN_OPENROAD) flow/finish.tcl)
+
+# Each timing view is written in a session with its corner alone, since with
+# both loaded the fast view takes the slow clock-to-output.
+views: finish
+	$(call run_stage,views_slow,$(RESULTS_DIR)/6_final.odb $(SETUP) flow/views.tcl,$(RESULTS_DIR)/6_final_slow.lib,env CORNERS=slow $(RUN_OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,$(RESULTS_DIR)/6_final.odb $(SETUP) flow/views.tcl,$(RESULTS_DIR)/6_final_fast.lib,env CORNERS=fast $(RUN_OPENROAD) flow/views.tcl)
+
+check-floorplan: place
+	CHECK_DB=$(RESULTS_DIR)/2_floorplan.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(RESULTS_DIR)/3_place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+signoff-early: place
+	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb
+
+# CHECKS
+# The test that CI runs: the bench with mutants and coverage, the flow through
+# placement, the early sign-off of the placed database and the floorplan check.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: test test-function test-layout
+
+test: test-function test-layout
+
+test-function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+test-layout: place
+	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
+	$(MAKE) check-floorplan

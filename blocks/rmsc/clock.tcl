@@ -1,0 +1,32 @@
+# WIRES
+# The platform's clock estimate is 51 ohm/um, but the tree runs on M5 and
+# above (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_options [list \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets]
+
+# MACRO CLOCK PINS
+# Pins within the cluster distance share a buffer (the two macros of a
+# line-buffer channel). The wire estimate is the Elmore delay of M5 at
+# 19 ohm/um and 0.17 fF/um, and the buffer delay is BUFx12's at SS.
+set macro_clock_pin clk
+set macro_cluster_distance 25.0
+set macro_buffer_delay_ps 30.0
+set macro_wire_ps_per_um2 0.0016
+set macro_clock_tolerance_ps 15.0
+
+# TIMING REPAIR AFTER THE TREE
+# Global-route parasitics read about 70 ps worse than the placement estimate
+# on this block, and setup is not repaired again there, so the tree stage
+# repairs setup with that margin.
+set clock_setup_margin 50

@@ -1,0 +1,51 @@
+set design_name rmsc
+
+# LIBRARIES
+set cell_vts {L R SL}
+set lib_vts {LVT RVT SLVT}
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
+
+# Flops and clock buffers stay LVT, and the kit update bans SLVT flops, so
+# the resizer never moves a register off LVT.
+set dont_use_cells {
+  DFFHQx4_* DFFLQx4_*
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+  SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+  DHL* DLL*
+}
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+set line_buffer_channel 16.01
+
+# POWER
+# Macro power for the static drop estimate, from the specification's targets.
+set macro_power_mw {fakeram_256x128 5.0 fakeram7_64x256 6.0 fakeram7_128x64 1.0}
+
+# PLACEMENT
+set place_density 0.60
+
+# TIMING REPAIR
+set setup_margin 0
+set hold_margin 10
+set shift_ports {scan_en test_mode scan_in*}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# FILL
+# The filler placer matches each gap's threshold-voltage implant, so every
+# flavour needs its own fill cells.
+set fill_cells {}
+foreach vt $cell_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

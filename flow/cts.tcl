@@ -1,0 +1,224 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 3_place.odb
+source $::env(BLOCK_DIR)/clock.tcl
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off before the tree is
+# built and joined to the register tree after it. The tree is found again
+# from its source, a port or a clock gate's output, since the tree builder
+# renames the nets.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $macro_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  set source [lindex [$net getBTerms] 0]
+  if {$source eq ""} { set source [$net getFirstOutput] }
+  lappend detached [list $pin $source]
+  $pin disconnect
+}
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis {*}$clock_tree_options
+
+# MACRO CLOCK BUFFERS
+# Macro clock pins that lie close together share a buffer at their centre.
+# Its input is taken from the tree net whose arrival, with the wire to the
+# buffer and the buffer's own delay, comes closest to the registers' mean
+# arrival, so the macros are clocked with the registers and load no leaf.
+set ::clock_tree_built 1
+read_constraints $timing_constraints
+estimate_parasitics -placement
+
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set output [$cell getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[regexp {^(BUF|INV|CKINV)} [[$cell getMaster] getName]]} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc arrival_ps {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set corner [lindex $::corners 0]
+  foreach clock [dict keys $arrivals] {
+    return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+  }
+  return ""
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc tree_clock {source} {
+  foreach net [tree_nets [$source getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0]
+      }
+    }
+  }
+  error "no register on the clock tree of [$source getName]"
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc predicted_ps {driver x y} {
+  lassign [pin_xy $driver] driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  set arrival [arrival_ps $driver]
+  if {$arrival eq ""} { return "" }
+  return [expr {$arrival + $::macro_buffer_delay_ps + $::macro_wire_ps_per_um2 * $distance ** 2}]
+}
+
+proc best_feed {candidates x y target} {
+  set best ""
+  set best_error 0
+  foreach net $candidates {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set predicted [predicted_ps $driver $x $y]
+    if {$predicted eq ""} continue
+    set error [expr {abs($predicted - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set clusters {}
+foreach item $detached {
+  lassign $item pin source
+  lassign [pin_xy $pin] x y
+  set joined 0
+  for {set i 0} {$i < [llength $clusters]} {incr i} {
+    lassign [lindex $clusters $i] members cluster_source
+    lassign [pin_xy [lindex $members 0]] first_x first_y
+    if {$cluster_source eq $source && abs($first_x - $x) + abs($first_y - $y) <= $macro_cluster_distance} {
+      lset clusters $i [list [concat $members [list $pin]] $source]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} { lappend clusters [list [list $pin] $source] }
+}
+
+# The candidate nets are listed before any macro buffer joins the tree.
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set candidates [dict create]
+foreach cluster $clusters {
+  set source [lindex $cluster 1]
+  if {![dict exists $candidates $source]} {
+    dict set candidates $source [tree_nets [$source getNet]]
+  }
+}
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set macro_buffers {}
+set index 0
+foreach cluster $clusters {
+  lassign $cluster members source
+  set xs {}
+  set ys {}
+  foreach pin $members {
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set times {}
+  dict for {register by_corner} [dict get $registers [tree_clock $source]] {
+    lappend times [expr {[dict get $by_corner [lindex $corners 0]] * 1e12}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  set feed [best_feed [dict get $candidates $source] $x $y $target]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $members { $pin connect $net }
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $members $target $source $x $y]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The estimate leaves some error, so a buffer that misses the mean is tried
+# once on the feed that its measured offset calls for, and kept there if
+# that is closer.
+foreach item $macro_buffers {
+  lassign $item buffer members target source x y
+  set offset [expr {[arrival_ps [lindex $members 0]] - $target}]
+  if {abs($offset) <= $macro_clock_tolerance_ps} continue
+  set input [$buffer findITerm A]
+  set first_feed [$input getNet]
+  $input disconnect
+  $input connect [best_feed [dict get $candidates $source] $x $y [expr {$target - $offset}]]
+  estimate_parasitics -placement
+  if {abs([arrival_ps [lindex $members 0]] - $target) > abs($offset)} {
+    $input disconnect
+    $input connect $first_feed
+    estimate_parasitics -placement
+  }
+}
+
+set offsets {}
+foreach item $macro_buffers {
+  lassign $item buffer members target
+  foreach pin $members {
+    set offset [expr {[arrival_ps $pin] - $target}]
+    lappend offsets $offset
+    puts [format "macro clock: %s from %s, %+.1f ps from the register mean" [[$pin getInst] getName] \
+      [[[$buffer findITerm A] getNet] getName] $offset]
+  }
+}
+
+# TIMING REPAIR
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again now that the macros are on it too.
+read_constraints $timing_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_hold
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $reports_dir/4_cts_skew.rpt
+write_stage_report 4_cts [concat [clock_spread] [list macro_clock_offset_ps [format "%.1f %.1f" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]]]
+write_stage 4_cts

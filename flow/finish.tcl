@@ -1,0 +1,49 @@
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set block [ord::get_db_block]
+
+# DATABASE AND VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_stage 6_final
+write_def $results_dir/6_final.def
+write_verilog $results_dir/6_final.v
+write_sdc -no_timestamp $results_dir/6_final.sdc
+write_abstract_lef -bloat_occupied_layers $results_dir/6_final.lef
+
+# PARASITICS
+# The extracted SPEF is read back for each corner on its own, so that fast
+# hold is not timed with the slow corner's annotation.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results_dir/6_final.spef
+}
+
+# STATIC DROP
+# The macros' power is set by hand, since their views carry none.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] / 1000.0}]
+  }
+}
+set drop {}
+foreach net {VDD VSS} {
+  tee -variable analysis [list analyze_power_grid -net $net -corner slow \
+    -voltage_file $reports_dir/6_final_drop_$net.csv -error_file $reports_dir/6_final_grid_$net.rpt]
+  if {[regexp {Worst IR drop\s*:\s*(\S+)\s*V} $analysis -> worst]} {
+    lappend drop ir_drop_${net}_mv [format %.2f [expr {1000 * $worst}]]
+  }
+}
+report_power -scene slow > $reports_dir/6_final_power.rpt
+
+write_stage_report 6_final $drop
+report_clock_skew > $reports_dir/6_final_skew.rpt
+
+# LAYOUT
+exec $::env(PYTHON_EXE) [file dirname [info script]]/stream.py $results_dir/6_final.def $results_dir/6_final.gds
+exec $::env(PYTHON_EXE) [file dirname [info script]]/picture.py $results_dir/6_final.def $results_dir/6_final.png
