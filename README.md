@@ -1,0 +1,78 @@
+# Lowan-RMSC
+
+Lowan-RMSC is the Quad-Bayer remosaic engine of a camera ISP. It converts one
+vertical stripe of a 50 MP Quad-Bayer frame, at most 4096 pixels wide, to
+standard Bayer at full resolution, one pixel per cycle of a 1.0 GHz pixel
+clock. The ISP carries two instances. Each pixel passes a 7x7 window from six
+stored lines, four directional colour-difference estimates with a weighted
+median classifier, and a small int8 CNN whose residual corrects the chosen
+estimate. Phase-detect pixels are always interpolated. Configuration and the
+CNN weights and phase-detect map arrive over a register ring on a 250 MHz
+clock.
+
+The block is one flat ASAP7 design with 11 fakeram macros and about 57,000
+standard cells (`CNN_CHANNELS` = 3), built by our own Tcl flow on OpenROAD and
+Yosys and judged by the installed `signoff` command.
+
+![placed layout](runs/rmsc_place.png)
+
+The picture shows the placed block: the eight line-buffer macros in one row
+along the north edge in four facing pairs, the phase-detect macro on the south
+edge, the two weight macros in the east corners, and the logic between them.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +7.4 ps after placement (not yet routed) | runs/place_c3.rst |
+| ring clock, 120 ps uncertainty | WNS >= 0 | +1724 ps after placement | runs/place_c3.rst |
+| hold at FF, 8 ps uncertainty | >= 0 | -8.5 ps after placement, before the clock tree and hold repair | runs/place_c3.rst |
+| throughput | 1000 pixels per kilocycle | 1000 | bench run `workload` |
+| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles (margin 2) | bench run `workload` |
+| SLVT share | at most 28% | 0% after placement | runs/place_c3.rst |
+| starting utilization | 52% | 52% (floorplan), 54.3% after placement | runs/place_c3.rst |
+| outline | 2:1 | 290.0 x 145.0 um die | runs/place_c3.rst |
+| static IR drop | at most 3% per rail | not yet measured | |
+| size | about 52,000 cells | 57,039 synthesized at `CNN_CHANNELS` = 3 | runs/first_synthesis.rst |
+
+The block is **not signed off**. What is open is listed in signoff/pending and
+below.
+
+## Using the repository
+
+Tools that the project needs: the `signoff` command (the project's sign-off),
+OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout, Python 3 with NumPy, GNU make and jq, with the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+The test that CI runs:
+
+    make -j2 test
+
+It runs the bench with coverage and mutants, the flow through placement, the
+early sign-off of the placed database, and our floorplan check.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
+and `views` build the stages into build/rmsc/, each redone only when the
+content of its inputs changes. `make signoff` rebuilds everything and runs the
+full sign-off.
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | the self-checking testbench and our macro models |
+| model/ | the reference model and the generator of tests/cases |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/, blocks/rmsc/ | the Tcl flow and the block's setup, floorplan and clock files |
+| signoff/ | the sign-off configuration and the locked limits |
+| scripts/ | our own checks (scan shift, floorplan) |
+| doc/ | specification, interface, verification plan, design review |
+| runs/ | run records, report excerpts and layout pictures |
+
+## Open items
+
+- Clock tree, routing, GDS and the full sign-off run are not yet recorded for
+  this netlist.
+- The locked limits give `cells = 104000`, twice the planned 52,000 cells of the
+  requirements. The size check therefore allows up to 156,000 cells; the
+  design's own count is 57,039.
