@@ -100,7 +100,8 @@ Register ring
 -------------
 
 The ring passes one slot a ``ring_clk`` cycle through every client. A slot
-that enters on one edge leaves two edges later, changed or not.
+sampled from ``ring_in_*`` on edge N is driven on ``ring_out_*`` from edge
+N + 1, changed or not, so the next client samples it on edge N + 2.
 
 ===== ====================
 kind  meaning

@@ -95,9 +95,9 @@ Runs
      - Three pixel resets alone: in mid-frame with a weight write pending
        after an odd number of memory transfers, idle with the last lane of a
        write sampled just after the reset port falls after an even number,
-       and idle with nothing pending. A frame starts on the fifth, sixth and
-       seventh edge after the rise. The pending writes repair two words that
-       frame 1 reads, which held wrong data before.
+       and in the drain with nothing pending. A frame starts on the fifth,
+       sixth and seventh edge after the rise. The pending writes repair two
+       words that frame 1 reads, which held wrong data before.
      - Valid outputs on each edge after the fall, retry to a memory read
        during the reset while registers are served, the discarded frames
        (no output, no error), the automatic resend (the next frame is correct
@@ -110,8 +110,9 @@ Runs
        and seventh edge after the rise.
      - The window, the answers to those three slots (defaults, then a write
        taking effect), every register's default, the frames on both sides of
-       the reset with no new commit, the pending word (either old or new,
-       never mixed) and the first word of the active gain set.
+       the reset with no new commit, lanes staged before the reset written by
+       a last lane after it, the pending word (either old or new, never
+       mixed) and the first word of the active gain set.
      - R1, R5, R8
    * - ``stream_load``
      - Gain set 1 of ``narrow`` loaded while frame 0 streams with
@@ -138,21 +139,28 @@ Runs
      - Register defaults, the frame against the model.
      - R8
    * - ``framing``
-     - The ``defaults`` frame with a short line, a long line, an early
-       ``sof`` in mid-frame and in the drain, a stray pixel when idle and in
-       the drain, and a correct frame after each.
+     - The ``defaults`` frame with a short line in mid-frame, followed by
+       the rest of the frame, with ``eol`` on the first pixel of line 1 and
+       with ``eol`` on the ``sof`` pixel, a long line in mid-frame and in the
+       last line, an early ``sof`` in mid-frame, in the drain, on the second
+       cycle after the last ``eol`` and on the last cycle of the drain, a
+       ``sof`` on the first cycle after the drain, a stray pixel when idle
+       and in the drain, and a correct frame after each.
      - STATUS bits and their clearing, the abandoned frame's outputs (a
-       prefix of the model's frame, none later than 13 cycles after the
-       pixel that shows the error), and the next frame.
+       prefix of the model's frame, none leaving 13 or more cycles after the
+       pixel that shows the error), pixels after a short line ignored with
+       no further flag, the frame before a ``sof`` just after the drain
+       completed, and the next frame.
      - framing rules
    * - ``ring``
-     - Register writes and reads, unmapped addresses, 219 foreign slots of
+     - Register writes and reads, unmapped addresses, 200 foreign slots of
        every kind and hop, a commit followed at once by a COMMIT read, a
        weight read and a weight write behind a streaming frame with 70% of
        the slots full, lanes staged for one word before a read and before
        the last lane of another, and memory accesses during a pixel reset.
      - Field values, forwarding, unmapped reads as 0, COMMIT busy in the next
-       slot, MEMORY bits, retries while a memory access is pending and while
+       slot after a commit and not busy after a STATUS write of 0, MEMORY
+       bits, retries while a memory access is pending and while
        the pixel domain is in reset, the read response in an empty slot and
        its wait, reads from the macro and not the staging register, staged
        lanes written with another word's last lane, the words read back.
@@ -160,8 +168,10 @@ Runs
    * - ``random``
      - The four frames of ``narrow`` and the ``tall`` frame (H 72) with
        random gaps, foreign traffic on 30% of the slots, and random register
-       reads, weight reads and writes of words of unused gain sets.
-     - Every pixel, every response, each word read against what was written.
+       reads, weight reads, writes of words of unused gain sets, and map words
+       written again with their own data right before a weight write.
+     - Every pixel, every response, each word read against what was written,
+       and every map word of the loaded pages at the end.
      - mixed traffic
 
 Figures
@@ -201,8 +211,9 @@ following readings.
   outputs launched from the third edge after the fall are 0, and the first
   input is sampled on the fifth edge after the rise.
 - The lines drained after the last ``eol`` (at cycle T) are treated as input
-  lines whose pixel (H + k, j) entered on cycle T + 1 + kW + j, so the drained
-  outputs follow the same 13-cycle and 14 to 16-cycle rule. With
+  lines whose pixel (H + k, j) entered on cycle T + 1 + kW + j, which puts
+  pixel (H + 2, W - 1) on cycle T + 3W as the specification states, so the
+  drained outputs follow the same 13-cycle and 14 to 16-cycle rule. With
   back-to-back lines this gives the stated margin of 2 cycles for every pixel.
 - An output pixel that needs an input pixel after a gap inside a line must
   wait for it, so no bound of three line periods plus 18 holds for it when the
@@ -223,13 +234,16 @@ following readings.
 - The longest wait of a memory access is ``(H + 3) W + 3`` cycles plus the
   handshake, for which the bench allows 100 pixel cycles, measured from the
   OK of the last lane to the first MEMORY read that shows the write made.
-- The last lane of a write sampled a quarter of a nanosecond after the pixel
+- The last lane of a write sampled less than one pixel cycle after the pixel
   reset port falls may be answered OK or retry. After OK the write must be
   made after the reset. After retry the bench sends the word again. In both
   cases the word is read back and used by the next frame.
 - The valid outputs on the first and second edge after the pixel reset port
   falls may still carry pixels of the interrupted frame, and those must be
   correct.
+- An abandoned frame may hold back outputs that it would be allowed to send
+  before the cut-off. Those that leave must be the model's frame in order
+  from pixel (0, 0).
 - STATUS bits and their clearing cross from the pixel domain, so the bench
   polls STATUS up to 40 times before it judges. After power-up it waits for
   COMMIT to read not busy and 200 more cycles before the first ``sof``,
@@ -254,3 +268,66 @@ clock-gate and reset-synchroniser cells of the kit::
 
 ``+cases=FOLDER`` reads the cases from another folder, and ``+seed=N`` sets
 the ``random`` run's seed.
+
+Results
+-------
+
+Every run passes on the RTL as it stands. The sign-off command's bench check
+passes with 5.1 s of simulation for the eleven runs, against a budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - run
+     - seconds
+     - notes
+   * - ``workload``
+     - 1.2 to 2.3
+     - 65,536 pixels; ``pixels_per_kilocycle`` 1000, ``latency_margin_cycles`` 2
+   * - ``gaps``
+     - 0.9
+     - least margin 2 cycles without input waits (-10 counted from the first
+       pixels of the lines)
+   * - ``flags``
+     - 0.1
+     - frames equal at every pixel
+   * - ``pix_reset``
+     - 0.2
+     - the last lane sampled just after the fall is answered OK and written
+       after the reset
+   * - ``ring_reset``
+     - 0.2
+     - the write pending over the second reset is lost, which the interface
+       allows
+   * - ``stream_load``
+     - 0.5
+     - longest wait 1056 cycles with back-to-back lines (bound 1219 with the
+       allowance), 216 with gaps
+   * - ``commit``
+     - 0.2
+     - ``sof`` sampled 0.26 ns after the COMMIT write
+   * - ``defaults``
+     - 0.0
+     -
+   * - ``framing``
+     - 0.3
+     - ten abandoned frames, each a correct prefix
+   * - ``ring``
+     - 0.1
+     - memory read answered after 988 cycles behind the stream
+   * - ``random``
+     - 0.3
+     - seed 1; seeds 2 to 13 at ring periods from 3.983 to 4.027 ns also
+       pass
+
+With these runs the coverage check reaches all 814 lines and 301 of 302
+branches of the RTL. The branch not reached is the ``test_mode`` bypass of
+the reset synchroniser, which is 0 in functional operation. The mutant check
+passes with 26 of 30 mutants caught over all modules and 19 of 20 in control
+logic. Of the survivors, a low bit of one estimate strip mean and the
+diagonal-mate choice of one window position are not caught with the cases'
+data, which holds a single 2x2 cluster with three flagged pixels. Two
+mutants of the condition that raises the map request in the ring client
+survived map and weight writes sent back to back. The clock-gate enable
+without its reset term shows only in the four-state reset run.

@@ -160,7 +160,6 @@ module rmsc_tb;
 
   // TEST DATA
   string cases_dir = "tests/cases";
-  string case_name = "";
   logic [31:0] frame_words [0:63];
   int frame_count = 0;
   int frame_width  [0:7];
@@ -176,13 +175,12 @@ module rmsc_tb;
   logic [31:0] map_lanes     [0:255];
   bit set_loaded  [0:3];
   bit page_loaded [0:1];
-  int word_pattern [0:63];  // content of each weight word: -1 unknown, 0 case data, else a pattern
+  int word_pattern [0:63];  // -1 unknown, 0 case data, else a pattern
 
   task automatic load_case(input string name);
     string folder;
     int total;
     folder = {cases_dir, "/", name};
-    case_name = name;
     for (int i = 0; i < 64; i++)
       frame_words[i] = '0;
     $readmemh({folder, "/frames.hex"}, frame_words);
@@ -249,7 +247,6 @@ module rmsc_tb;
   bit    tag_taken [0:TAGS-1];
   int    tag_slot  [0:TAGS-1];
   int    tag_kind  [0:TAGS-1];
-  int    tag_edge  [0:TAGS-1];
   logic [31:0] tag_data [0:TAGS-1];
   int    read_tag = -1;
   logic [11:0] read_addr = '0;
@@ -281,7 +278,6 @@ module rmsc_tb;
       tag_taken[i] = 1'b0;
       tag_slot[i] = 0;
       tag_kind[i] = RESPONSE_NONE;
-      tag_edge[i] = 0;
       tag_data[i] = '0;
     end
     for (int i = 0; i < 2; i++)
@@ -327,7 +323,7 @@ module rmsc_tb;
     return slot;
   endfunction
 
-  // Slot driver: own requests first, then foreign traffic; empty slots carry noise in their fields
+  // Own requests go first, then foreign traffic. Empty slots carry noise in their other fields.
   always @(negedge ring_clk) begin
     slot_t next_slot;
     int tag;
@@ -356,16 +352,15 @@ module rmsc_tb;
     end
   end
 
-  function automatic void finish_tag(input int tag, input int kind, input logic [31:0] data, input int edge_number);
+  function automatic void finish_tag(input int tag, input int kind, input logic [31:0] data);
     if (tag < 0)
       return;
     tag_done[tag % TAGS] = 1'b1;
     tag_kind[tag % TAGS] = kind;
     tag_data[tag % TAGS] = data;
-    tag_edge[tag % TAGS] = edge_number;
   endfunction
 
-  function automatic void check_ring_slot(input int number, input slot_t seen, input int edge_number);
+  function automatic void check_ring_slot(input int number, input slot_t seen);
     slot_t sent;
     slot_t want;
     int tag;
@@ -375,7 +370,7 @@ module rmsc_tb;
     if (!sent.valid) begin
       if (seen.valid) begin
         if (read_tag >= 0 && seen.kind == KIND_OK && seen.hop == 4'd0 && seen.addr == read_addr) begin
-          finish_tag(read_tag, int'(KIND_OK), seen.data, edge_number);
+          finish_tag(read_tag, int'(KIND_OK), seen.data);
           read_tag = -1;
         end else begin
           fail($sformatf("ring slot %0d entered empty and left as %s", number, slot_text(seen)));
@@ -402,7 +397,7 @@ module rmsc_tb;
         fail($sformatf("ring slot %0d: write response to %s carries data %08h", number, slot_text(sent), seen.data));
       if (seen.kind == KIND_OK && sent.kind == KIND_READ && is_memory(sent.addr))
         fail($sformatf("ring slot %0d: memory read %s answered OK in its own slot", number, slot_text(sent)));
-      finish_tag(tag, int'(seen.kind), seen.data, edge_number);
+      finish_tag(tag, int'(seen.kind), seen.data);
     end else if (!seen.valid && sent.kind == KIND_READ && is_memory(sent.addr)) begin
       if (read_tag >= 0)
         fail($sformatf("ring slot %0d: memory read %s taken while another is pending", number, slot_text(sent)));
@@ -412,7 +407,7 @@ module rmsc_tb;
         tag_taken[tag % TAGS] = 1'b1;
     end else begin
       fail($sformatf("ring slot %0d: request %s answered as %s", number, slot_text(sent), slot_text(seen)));
-      finish_tag(tag, RESPONSE_NONE, '0, edge_number);
+      finish_tag(tag, RESPONSE_NONE, '0);
     end
   endfunction
 
@@ -427,7 +422,7 @@ module rmsc_tb;
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b on ring edge %0d, inside the reset window", ring_out_valid, edge_number));
       if (read_tag >= 0) begin
-        finish_tag(read_tag, RESPONSE_LOST, '0, edge_number);
+        finish_tag(read_tag, RESPONSE_LOST, '0);
         read_tag = -1;
       end
     end else if (ring_learning) begin
@@ -439,7 +434,7 @@ module rmsc_tb;
       if ($isunknown(ring_out_valid))
         fail($sformatf("ring_out_valid is unknown on ring edge %0d", edge_number));
       else
-        check_ring_slot(edge_number + 1 - ring_latency, seen, edge_number);
+        check_ring_slot(edge_number + 1 - ring_latency, seen);
     end
   end
 
@@ -565,7 +560,7 @@ module rmsc_tb;
     return 32'h9E37_79B9 * 32'(pattern * 4096 + word * 16 + lane + 1);
   endfunction
 
-  // Lanes below the last are only staged, so they go out together; the last lane writes the word
+  // Lanes below the last are only staged, so they go out together. The last lane writes the word.
   task automatic write_word(input bit is_map, input int word, input int pattern);
     int lanes;
     int tags [0:15];
@@ -642,6 +637,14 @@ module rmsc_tb;
     found = old_match ? first_pattern : (new_match ? second_pattern : -1);
   endtask
 
+  task automatic write_lane_last(input int word, input int pattern);
+    logic [31:0] result;
+    int retries;
+    ring_do(KIND_WRITE, lane_addr(1'b0, word, 15), lane_value(1'b0, word, 15, pattern), MEMORY_LIMIT, result, retries);
+    mem_transfers++;
+    write_posted_cycle = pix_cycle;
+  endtask
+
   task automatic memory_parity(input int parity);
     logic [31:0] result;
     int retries;
@@ -651,7 +654,7 @@ module rmsc_tb;
     end
   endtask
 
-  // Polls MEMORY until the posted write is made; returns the wait in pixel cycles
+  // Polls MEMORY until the posted write is made, and returns the wait in pixel cycles
   task automatic wait_memory_idle(input string label, input int bound, output int waited);
     logic [31:0] value;
     int start;
@@ -772,7 +775,7 @@ module rmsc_tb;
   int inject_kind = INJECT_NONE;
   int inject_row = 0;
   int inject_column = 0;
-  int inject_time = 0;
+  bit inject_continue = 1'b0;
   int last_sof_time = 0;
   bit source_stopped = 1'b0;
 
@@ -796,7 +799,7 @@ module rmsc_tb;
     buffer_eol[1] = -1;
   end
 
-  // Drives at the falling edge; returns the rising edge (port cycle) that samples it
+  // Drives on the falling edge and returns the rising edge (port cycle) that samples the value
   task automatic pix_drive(input bit valid, input logic [9:0] data, input bit sof, input bit eol, output int port_cycle);
     logic [31:0] noise;
     @(negedge pix_clk);
@@ -882,7 +885,6 @@ module rmsc_tb;
       for (int c = 0; c < width; c++) begin
         if (stop_request || (inject_kind == INJECT_STOP && r == inject_row && c == inject_column)) begin
           source_stopped = 1'b1;
-          inject_time = pix_cycle + 1;
           last_eol_time = pix_cycle + 1;
           source_row = -1;
           pix_idle(1);
@@ -902,7 +904,7 @@ module rmsc_tb;
           sof_count++;
           last_sof_time = t;
           if (abandon_on_sof)
-            abandon_frames(t + 13);
+            abandon_frames(t + 12);
           if (expected) begin
             entry.frame = f;
             entry.base = frame_base[f];
@@ -914,12 +916,13 @@ module rmsc_tb;
           end
         end
         if (inject_kind != INJECT_NONE && r == inject_row && eol != (c == width - 1)) begin
-          inject_time = t;
-          last_eol_time = t;
-          abandon_frames(t + 13);
-          source_row = -1;
-          pix_idle(1);
-          return;
+          abandon_frames(t + 12);
+          if (!inject_continue) begin
+            last_eol_time = t;
+            source_row = -1;
+            pix_idle(1);
+            return;
+          end
         end
         if (eol)
           source_line++;
@@ -950,6 +953,9 @@ module rmsc_tb;
   int frames_abandoned = 0;
   int pixels_checked = 0;
   int frame_differences = 0;
+  int last_cutoff = -NEVER;
+  int last_cutoff_width = 0;
+  int last_cutoff_frame = 0;
 
   function automatic int input_time(input int b, input int row, input int column);
     if (row < buffer_height[b])
@@ -1064,6 +1070,9 @@ module rmsc_tb;
     if (checker_on) begin
       while (expect_queue.size() > 0 && expect_queue[0].cutoff >= 0 && port_cycle > expect_queue[0].cutoff) begin
         entry = expect_queue.pop_front();
+        last_cutoff = entry.cutoff;
+        last_cutoff_width = entry.width;
+        last_cutoff_frame = entry.frame;
         frames_abandoned++;
         note($sformatf("frame %0d abandoned after %0d of %0d pixels", entry.frame, check_index, entry.width * entry.height));
         check_index = 0;
@@ -1074,7 +1083,11 @@ module rmsc_tb;
       end else if ($isunknown(pix_out_valid)) begin
         fail($sformatf("pix_out_valid is unknown on cycle %0d", port_cycle));
       end else if (pix_out_valid) begin
-        if (expect_queue.size() == 0) begin
+        // The next frame's first output leaves at least 3 W cycles after its sof, so this one is the old frame's.
+        if (port_cycle <= last_cutoff + last_cutoff_width) begin
+          fail($sformatf("output pixel %03h of abandoned frame %0d left on cycle %0d, after its cut-off on cycle %0d",
+                         pix_out_data, last_cutoff_frame, port_cycle, last_cutoff));
+        end else if (expect_queue.size() == 0) begin
           unexpected_pixels++;
           if (unexpected_pixels <= 8)
             fail($sformatf("unexpected output pixel %03h sof %b eol %b on cycle %0d", pix_out_data, pix_out_sof,
@@ -1127,7 +1140,7 @@ module rmsc_tb;
     ring_startup();
   endtask
 
-  // Asserted by the caller with the source idle; the first two edges may still send outputs
+  // The caller leaves the source idle. Outputs may still leave on the first two edges.
   task automatic pixel_reset_assert();
     pix_in_valid = 1'b0;
     pix_fall = pix_cycle;
@@ -1440,6 +1453,8 @@ module rmsc_tb;
           @(negedge ring_clk);
         filler_percent = 50;
         expect_reg(ADDR_SELECT, 32'(frame_select(0)), 32'h13, "SELECT before the ring reset");
+        for (int l = 0; l < 15; l++)
+          reg_write(lane_addr(1'b0, spare + 1, l), lane_value(1'b0, spare + 1, l, 5));
         ring_reset_probe(4, 1'b0);
         expect_reg(ADDR_ENABLE, 32'h0, 32'h3, "ENABLE after the ring reset");
         expect_reg(ADDR_COMMIT, 32'h0, 32'h1, "COMMIT after the ring reset");
@@ -1450,6 +1465,8 @@ module rmsc_tb;
     join
     send_frame(1, GAPS_NONE, 1'b1);
     wait_outputs(20000);
+    write_lane_last(spare + 1, 5);
+    check_word(1'b0, spare + 1, 5, "lanes staged before a ring reset");
 
     // write pending, odd configuration count
     commit_frame(0);
@@ -1683,6 +1700,32 @@ module rmsc_tb;
     send_frame(0, GAPS_NONE, 1'b1);
     wait_outputs(20000);
 
+    // short line, then the rest of the frame, which is ignored
+    inject_kind = INJECT_SHORT;
+    inject_row = 9;
+    inject_column = 40;
+    inject_continue = 1'b1;
+    send_frame(0, GAPS_NONE, 1'b1);
+    inject_kind = INJECT_NONE;
+    inject_continue = 1'b0;
+    pix_idle(40);
+    expect_status(1, "short line followed by the rest of the frame");
+    clear_status(1, "short line followed by the rest of the frame");
+    send_frame(0, GAPS_NONE, 1'b1);
+    wait_outputs(20000);
+
+    // sof with eol
+    inject_kind = INJECT_SHORT;
+    inject_row = 0;
+    inject_column = 0;
+    send_frame(0, GAPS_NONE, 1'b1);
+    inject_kind = INJECT_NONE;
+    pix_idle(40);
+    expect_status(1, "sof with eol");
+    clear_status(1, "sof with eol");
+    send_frame(0, GAPS_NONE, 1'b1);
+    wait_outputs(20000);
+
     // short line before any output, eol on the first pixel
     inject_kind = INJECT_SHORT;
     inject_row = 1;
@@ -1754,6 +1797,21 @@ module rmsc_tb;
     wait_outputs(20000);
     expect_status(4, "early sof after the last eol");
     clear_status(4, "early sof after the last eol");
+
+    // sof on the last cycle of the drain, then on the first cycle after it
+    send_frame(0, GAPS_NONE, 1'b1);
+    sof_not_before = last_eol_time + 3 * width;
+    last_eol_time = -NEVER;
+    abandon_on_sof = 1'b1;
+    send_frame(0, GAPS_NONE, 1'b1);
+    abandon_on_sof = 1'b0;
+    sof_not_before = last_eol_time + 3 * width + 1;
+    last_eol_time = -NEVER;
+    send_frame(0, GAPS_NONE, 1'b1);
+    sof_not_before = 0;
+    wait_outputs(20000);
+    expect_status(4, "sof on the last cycle of the drain");
+    clear_status(4, "sof on the last cycle of the drain");
 
     // stray pixel when idle
     pix_idle(3 * width + 40);
@@ -1847,6 +1905,14 @@ module rmsc_tb;
     if (response != int'(KIND_OK) || value[0] != 1'b1)
       fail($sformatf("COMMIT read in the slot after a commit: %s %08h, expected busy", kind_text(response), value));
     wait_commit_done("commit of the defaults");
+
+    // a STATUS write of 0 sends no transfer
+    ring_issue(KIND_WRITE, ADDR_STATUS, 32'd0, tags[0]);
+    ring_issue(KIND_READ, ADDR_COMMIT, '0, tags[1]);
+    ring_wait(tags[0], 32, response, value);
+    ring_wait(tags[1], 32, response, value);
+    if (response != int'(KIND_OK) || value[0] != 1'b0)
+      fail($sformatf("COMMIT read in the slot after a STATUS write of 0: %s %08h, expected not busy", kind_text(response), value));
 
     // memory read waiting behind the stream, with most slots full
     load_case("narrow");
