@@ -13,6 +13,7 @@ RTL_FILES := $(shell jq -r '.files | join(" ")' design.json)
 # Every OpenROAD run is pinned to the same thread count, so that runs repeat.
 THREADS := 8
 OPENROAD ?= openroad
+PYTHON ?= python3
 YOSYS ?= yosys
 
 # A netlist given from elsewhere skips synthesis.
@@ -88,7 +89,45 @@ test: test-function test-layout
 
 test-function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	$(MAKE) reset-sim
 
 test-layout: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan
+
+# SIGN-OFF
+# Everything is rebuilt to GDS first; the command and our own scripts then
+# judge the result.
+.PHONY: signoff kit-update trial-r4
+
+signoff: finish
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(BLOCK) \
+	  | tee $(SIGNOFF_OUT)/$(BLOCK).log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK).status
+	CHECK_DB=$(RESULTS_DIR)/6_final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) scan-sim reset-sim
+	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK).status)
+
+# KIT UPDATE
+# The update is written from the installed kit at build time: M1 to M4
+# capacitance raised by 10% in the extraction rules and the wire estimate,
+# and the list of banned cells.
+kit-update:
+	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out build/kit_update
+
+# The trial for the kit update on the routed database: banned cells swapped
+# to their twins and the raised capacitance, timed at SS.
+trial-r4: finish kit-update
+	env CORNERS=slow TRIAL_DB=6_final.odb KIT_UPDATE_DIR=build/kit_update $(RUN_OPENROAD) eco/trial_r4.tcl \
+	  | tee $(LOGS)/trial_r4.log | grep "^TRIAL"
+
+# OWN CHECKS
+# The four-state reset simulation of the RTL and the scan shift simulation of
+# the final netlist.
+.PHONY: reset-sim scan-sim
+
+reset-sim:
+	scripts/reset_sim.sh
+
+scan-sim: finish
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v --chains $(RESULTS_DIR)/scan_chains.txt --work $(RESULTS_DIR)/scan_shift

@@ -282,4 +282,7 @@ Clock gating
 ``scan_en``. Each register bank with one enable has a gate: the window, the
 stage valid banks, the weight word, the staging registers, the flag rows and
 the configuration. Every gate's enable includes its domain's synchronised
-reset, so a gated bank still resets.
+reset, so a gated bank still resets. The held crossing data (the staging
+registers, the held address and configuration, and the read data) has no
+reset, so its gates leave the reset out and the staged lanes survive a ring
+reset.

@@ -86,10 +86,15 @@ Runs
        every pixel.
      - R2
    * - ``flags``
-     - The two frames of ``flags``, equal but for the flagged pixels (0 in
-       one, 1023 in the other, at all 16 tile positions).
-     - Both frames against the model, and equal to each other at every
-       pixel.
+     - The six frames of ``flags``, in pairs equal but for the flagged
+       pixels (0 in one, 1023 in the other). Frames 0 and 1 flag single
+       pixels at all 16 tile positions, pairs and clusters. Frames 2 and 3
+       (H 64, map page 1) flag three pixels of every third cluster, in all
+       four colours with the clear pixel at each corner. Frames 4 and 5
+       (H 64, page 0) add whole clusters alone and with flagged clusters
+       four pixels to the sides, above and below, or all round.
+     - All frames against the model, and each odd frame equal to the one
+       before it at every pixel.
      - R3, C2
    * - ``pix_reset``
      - Three pixel resets alone: in mid-frame with a weight write pending
@@ -135,11 +140,12 @@ Runs
        commits the second is the one that stays.
      - R7
    * - ``defaults``
-     - Power-up with no ring write, then the ``defaults`` frame.
-     - Register defaults, the frame against the model.
+     - Power-up with no ring write, then the four ``defaults`` frames: a
+       scene and three frames of rounding windows.
+     - Register defaults, the frames against the model.
      - R8
    * - ``framing``
-     - The ``defaults`` frame with a short line in mid-frame, followed by
+     - Frame 0 of ``defaults`` with a short line in mid-frame, followed by
        the rest of the frame, with ``eol`` on the first pixel of line 1 and
        with ``eol`` on the ``sof`` pixel, a long line in mid-frame and in the
        last line, an early ``sof`` in mid-frame, in the drain, on the second
@@ -156,8 +162,10 @@ Runs
      - Register writes and reads, unmapped addresses, 200 foreign slots of
        every kind and hop, a commit followed at once by a COMMIT read, a
        weight read and a weight write behind a streaming frame with 70% of
-       the slots full, lanes staged for one word before a read and before
-       the last lane of another, and memory accesses during a pixel reset.
+       the slots full, map and weight words written and read back to back
+       while idle and behind a frame, lanes staged for one word before a
+       read and before the last lane of another, and memory accesses during
+       a pixel reset.
      - Field values, forwarding, unmapped reads as 0, COMMIT busy in the next
        slot after a commit and not busy after a STATUS write of 0, MEMORY
        bits, retries while a memory access is pending and while
@@ -173,6 +181,33 @@ Runs
      - Every pixel, every response, each word read against what was written,
        and every map word of the loaded pages at the end.
      - mixed traffic
+
+The generator checks that in the ``flags`` frames each of the 49 window
+positions takes every one of the five candidates, and that some flagged taps
+have none. Frames 2 to 5 carry grey texture, so that the estimates spread and
+a wrong replacement value moves the median.
+
+A strip mean is ``(S R[n] + 8192) >> 14``, so a fault in the low bits of the
+product shows only when ``S R[n]`` modulo 16384 lies near 8192. Each rounding
+window of the ``defaults`` case sets the sum of one strip and colour role so
+that this residue is as close below 8192 as any sum of 10-bit taps allows, or
+at 8192 or just above it, and makes that strip's estimate the median, so that a
+change of the mean by 1 reaches the output. The generator places two windows
+for each strip, role, tap count and side, 44 in all, and checks each of them.
+
+========= ================================= ===============================
+count n   closest residue below 8192        residue at or above 8192
+========= ================================= ===============================
+3, 5      none within 16                    none within 16
+4, 8      none within 16                    8192
+6         none within 16                    8193
+9, 13     8188                              8192
+10        8190                              8192
+11        8189                              8192
+========= ================================= ===============================
+
+An increase of a product by 1 therefore never changes a mean, and an increase
+by 2 changes one only at count 10.
 
 Figures
 -------
@@ -263,17 +298,76 @@ For a single run, Verilator builds the bench directly, with models of the
 clock-gate and reset-synchroniser cells of the kit::
 
     verilator --binary --timing --timescale 1ns/1ps --top-module rmsc_tb \
-        CELL_MODELS RTL_FILES tb/macros/*.sv tb/rmsc_tb.sv
+        tests/cells/*.sv RTL_FILES tb/macros/*.sv tb/rmsc_tb.sv
     obj_dir/Vrmsc_tb +test=gaps
 
 ``+cases=FOLDER`` reads the cases from another folder, and ``+seed=N`` sets
 the ``random`` run's seed.
 
+Own checks
+----------
+
+Two scripts check what the bench cannot see. Each prints a line with PASS or
+FAIL and exits non-zero on failure.
+
+``scripts/reset_sim.sh`` (``make reset-sim``) simulates the RTL from power-up
+in Icarus with four-state values. Its driver, ``tests/rmsc_reset_tb.sv``, uses
+our models of the clock gate and the reset-synchroniser flop in
+``tests/cells`` and the macro models in ``tb/macros``. The clock-gate model
+passes no edge while its latched enable is unknown, so a bank that only an
+unknown enable would clock stays unknown instead of taking its reset by chance.
+The driver holds both reset ports low for 40 pixel cycles and releases them
+together.
+
+- From the third edge after each fall, ``pix_out_valid``, ``pix_out_sof``,
+  ``pix_out_eol``, ``ring_out_valid``, ``ring_out_kind`` and ``ring_out_hop``
+  are known on every edge, and the valid outputs are 0 up to the fourth edge
+  after the rise.
+- At the end of the power-up reset every register and net is known, except the
+  macros' read data, the held crossing data, which has no reset, and the memory
+  ports that carry them. Icarus dumps no arrays, so an unknown array shows in
+  the nets that it drives.
+- With no ring write, the registers read their defaults, and frame 0 of the
+  ``defaults`` case leaves complete and equal to the model's.
+- WIDTH, HEIGHT, SELECT and ENABLE are written with other values, the ring
+  domain alone is reset, and every register reads its default again (R8).
+
+``scripts/scan_shift_sim.py`` (``make scan-sim``) shifts random patterns
+through the scan chains of the final netlist in Icarus, with ``scan_en`` and
+``test_mode`` at 1 and both clocks joined, using cell models that Yosys writes
+from the kit's Liberty and a latch model of its own for the clock gates. Once
+a chain is full, every ``scan_out`` bit is checked after each edge, and the
+state of every flop is checked at 16 edges against its place in
+``scan_chains.txt``, so that a wrong order in the list shows as well as a
+broken chain.
+
+Each script was seen to fail on a wrong input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - result
+   * - RTL copy without the reset term in the enable of the stage-4 window
+       gate
+     - FAIL: the bank's registers and the nets that they drive, 1000
+       signals, unknown after the power-up reset
+   * - RTL copy without the reset term in the enable of the WIDTH gate
+     - FAIL: WIDTH reads unknown bits after power-up and 0x80 after the ring
+       reset
+   * - 37 RTL copies, each without the reset term of one of the 37 clock
+       gates whose enable has one
+     - FAIL in all 37
+   * - final netlist with two neighbouring flops of chain 3 swapped in
+       ``scan_chains.txt``
+     - FAIL: the two bits wrong in the state of chain 3 at 7 of the 16 edges
+
 Results
 -------
 
 Every run passes on the RTL as it stands. The sign-off command's bench check
-passes with 5.1 s of simulation for the eleven runs, against a budget of 40 s.
+passes with 5.7 s of simulation for the eleven runs, against a budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -286,14 +380,14 @@ passes with 5.1 s of simulation for the eleven runs, against a budget of 40 s.
      - 1.2 to 2.3
      - 65,536 pixels; ``pixels_per_kilocycle`` 1000, ``latency_margin_cycles`` 2
    * - ``gaps``
-     - 0.9
+     - 0.9 to 1.2
      - least margin 2 cycles without input waits (-10 counted from the first
        pixels of the lines)
    * - ``flags``
-     - 0.1
-     - frames equal at every pixel
+     - 0.5
+     - 18,432 pixels; the frames of each pair equal at every pixel
    * - ``pix_reset``
-     - 0.2
+     - 0.3
      - the last lane sampled just after the fall is answered OK and written
        after the reset
    * - ``ring_reset``
@@ -305,29 +399,42 @@ passes with 5.1 s of simulation for the eleven runs, against a budget of 40 s.
      - longest wait 1056 cycles with back-to-back lines (bound 1219 with the
        allowance), 216 with gaps
    * - ``commit``
-     - 0.2
+     - 0.3
      - ``sof`` sampled 0.26 ns after the COMMIT write
    * - ``defaults``
-     - 0.0
-     -
+     - 0.1
+     - 44 rounding windows
    * - ``framing``
-     - 0.3
+     - 0.4
      - ten abandoned frames, each a correct prefix
    * - ``ring``
-     - 0.1
+     - 0.2
      - memory read answered after 988 cycles behind the stream
    * - ``random``
-     - 0.3
+     - 0.4
      - seed 1; seeds 2 to 13 at ring periods from 3.983 to 4.027 ns also
        pass
 
 With these runs the coverage check reaches all 814 lines and 301 of 302
 branches of the RTL. The branch not reached is the ``test_mode`` bypass of
-the reset synchroniser, which is 0 in functional operation. The mutant check
-passes with 26 of 30 mutants caught over all modules and 19 of 20 in control
-logic. Of the survivors, a low bit of one estimate strip mean and the
-diagonal-mate choice of one window position are not caught with the cases'
-data, which holds a single 2x2 cluster with three flagged pixels. Two
-mutants of the condition that raises the map request in the ring client
-survived map and weight writes sent back to back. The clock-gate enable
-without its reset term shows only in the four-state reset run.
+the reset synchroniser, which is 0 in functional operation.
+
+The mutant check passes with 28 of 30 mutants caught over all modules and 19
+of 20 in control logic. The rounding windows catch a stuck bit in the
+carry-save sum of one strip mean, and the three-pixel clusters of ``flags``
+catch a wrong diagonal-mate choice at window position (6, 5).
+
+Three mutants survive. Two of them make the pixel side of the ring client
+request the macro again after its acknowledge, while the request from the ring
+side is still high. The repeated access has the same address and data, so for
+a write nothing changes. For a read the acknowledge drops for one cycle, and
+the ring side may see it one ring cycle later and send the response one slot
+later. Runs with these mutants give the same slot contents and pixels as
+without them, and the interface gives no cycle for a read response, so no
+test written from it can catch them. The third removes the reset term from
+the enable of the stage-4 window gate. The bank then stays unknown after
+power-up, but it is loaded before any use and reaches no output. The
+four-state reset simulation fails on it.
+
+``scripts/reset_sim.sh`` passes in 12 s. ``scripts/scan_shift_sim.py`` passes
+on a final netlist of 16 chains, the longest of 441 flops, in 90 s.

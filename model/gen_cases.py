@@ -130,6 +130,49 @@ def flags_case_map(rng):
     return flags
 
 
+# A three-pixel cluster every third cluster in both directions, so that the
+# clusters take all four colours, with the clear pixel at each corner in turn.
+# Each flagged pixel takes its horizontal, vertical or diagonal mate.
+def three_pixel_lattice(rows):
+    flags = np.zeros((rows, 64), dtype=bool)
+    placed = {}
+    for top in range(0, rows - 1, 6):
+        for left in range(0, 63, 6):
+            colour = ((top // 2) % 2, (left // 2) % 2)
+            number = placed.get(colour, 0)
+            placed[colour] = number + 1
+            clear = (number + number // 4) % 4
+            flags[top:top + 2, left:left + 2] = True
+            flags[top + clear // 2, left + clear % 2] = False
+    return flags
+
+
+# Whole clusters alone (far column), with flagged clusters four to the left and
+# right (far row), above and below, or on all four sides (none), one in each 12
+# by 12 block, the centre cluster's colour changing from block to block.
+FAR_UNITS = {
+    "whole": [(0, 0)],
+    "row": [(0, -4), (0, 0), (0, 4)],
+    "column": [(-4, 0), (0, 0), (4, 0)],
+    "cross": [(-4, 0), (0, -4), (0, 0), (0, 4), (4, 0)],
+}
+
+
+def far_candidate_units(rows):
+    flags = np.zeros((rows, 64), dtype=bool)
+    kinds = ("whole", "row", "column", "row", "cross")
+    number = 0
+    for block_top in range(0, rows - 11, 12):
+        for block_left in range(0, 53, 12):
+            colour = (number // len(kinds) + number) % 4
+            top = block_top + 4 + 2 * (colour // 2)
+            left = block_left + 4 + 2 * (colour % 2)
+            for down, right in FAR_UNITS[kinds[number % len(kinds)]]:
+                flags[top + down:top + down + 2, left + right:left + right + 2] = True
+            number += 1
+    return flags
+
+
 # SCENES
 def pattern(name, r, c, rng):
     if name == "ramp":
@@ -193,6 +236,11 @@ def scene(height, width, rng, segment=256):
     return np.clip(np.rint(raw), 0, model.MAX_PIXEL).astype(np.int64)
 
 
+# Texture without clipping, so that every estimate can be the median
+def grey_texture(height, width, rng):
+    return np.clip(np.rint(512 + rng.normal(0, 150, size=(height, width))), 0, model.MAX_PIXEL).astype(np.int64)
+
+
 def extreme_frame(height, width, rng, number):
     rows, cols = np.meshgrid(np.arange(height), np.arange(width), indexing="ij")
     colour = model.quad_colour(rows, cols)
@@ -212,6 +260,105 @@ def extreme_frame(height, width, rng, number):
     return frame
 
 
+# ROUNDING FRAMES
+# A strip mean rounds (S R[n] + 8192) >> 14. For each strip, colour role and
+# count the frames hold windows whose sum puts S R[n] modulo 2**14 as close
+# below 8192 as any sum can (an increase of the product rounds up), and at or
+# just above 8192 (a decrease rounds down). In each such window the estimate of
+# that strip is the median, so a change of the mean by 1 reaches the output.
+ROUNDING_SPAN = 1 << 14
+ROUNDING_POINT = 1 << 13
+
+
+def role_taps(tile_row, tile_col, strip, role):
+    rows = tile_row + np.arange(7)[:, None] - 3
+    cols = tile_col + np.arange(7)[None, :] - 3
+    colour = model.quad_colour(rows, cols)
+    wanted = model.bayer_colour(tile_row, tile_col) if role == 0 else model.quad_colour(tile_row, tile_col)
+    return model.STRIP[strip] & (colour == wanted)
+
+
+def rounding_targets():
+    tiles = [(r, c) for r in range(4) for c in range(4) if model.bayer_colour(r, c) != model.quad_colour(r, c)]
+    targets = []
+    for strip in range(4):
+        for role in range(2):
+            counts = sorted({int(role_taps(*tile, strip, role).sum()) for tile in tiles})
+            for count in counts:
+                reciprocal = int(model.RECIPROCAL[count])
+                residue = {total: total * reciprocal % ROUNDING_SPAN for total in range(count * model.MAX_PIXEL + 1)}
+                below = [t for t, v in residue.items() if ROUNDING_POINT - 16 <= v < ROUNDING_POINT]
+                above = [t for t, v in residue.items() if ROUNDING_POINT <= v < ROUNDING_POINT + 16]
+                for step, found in ((1, below), (-1, above)):
+                    if not found:
+                        continue
+                    best = max(residue[t] for t in found) if step > 0 else min(residue[t] for t in found)
+                    targets.append({
+                        "strip": strip, "role": role, "count": count, "step": step,
+                        "sums": [t for t in found if residue[t] == best],
+                        "tiles": [tile for tile in tiles if int(role_taps(*tile, strip, role).sum()) == count],
+                    })
+    return targets
+
+
+def mean_reaches_output(detail, strip, role, step):
+    estimates = list(detail["estimates"])
+    if not 0 < estimates[strip] < model.MAX_PIXEL:
+        return False
+    estimates[strip] += step if role == 0 else -step
+    return sorted(estimates + [estimates[detail["direction"]]])[2] != detail["median"]
+
+
+# Windows do not overlap, so each keeps its sums. The rows are 3 and 10 to 12,
+# away from the frame borders.
+def rounding_frames(rng, weights, words, height=16, width=64):
+    waiting = rounding_targets() * 2
+    bands = ([3], [10, 11, 12])
+    frames = []
+    placed = []
+    while waiting:
+        frame = grey_texture(height, width, rng)
+        free = [0, 0]
+        later = []
+        for target in waiting:
+            spots = [(c, band, r) for band, rows in enumerate(bands) for r in rows
+                     for c in range(free[band] + 3, width - 3) if (r % 4, c % 4) in target["tiles"]]
+            if not spots:
+                later.append(target)
+                continue
+            c, band, r = min(spots)
+            free[band] = c + 4
+            taps = role_taps(r % 4, c % 4, target["strip"], target["role"])
+            colour = model.quad_colour(r + np.arange(7)[:, None] - 3, c + np.arange(7)[None, :] - 3)
+            for _ in range(2000):
+                level = rng.integers(0, 1024, size=3)[colour]
+                spread = rng.integers(0, 250, size=3)[colour]
+                window = np.clip(np.rint(level + rng.normal(0, 1, size=(7, 7)) * spread), 0, model.MAX_PIXEL)
+                parts = rng.multinomial(int(rng.choice(target["sums"])), np.ones(int(taps.sum())) / taps.sum())
+                if parts.max() > model.MAX_PIXEL:
+                    continue
+                window[taps] = parts
+                frame[r - 3:r + 4, c - 3:c + 4] = window
+                detail = model.pixel_detail(frame, r, c, 0, 0, 0, 0, weights, words)
+                if mean_reaches_output(detail, target["strip"], target["role"], target["step"]):
+                    placed.append((len(frames), r, c, target))
+                    break
+            else:
+                raise RuntimeError(f"no rounding window for {target}")
+        frames.append(frame)
+        waiting = later
+    return frames, placed
+
+
+def check_rounding(frames, placed, weights, words):
+    for number, r, c, target in placed:
+        detail = model.pixel_detail(frames[number], r, c, 0, 0, 0, 0, weights, words)
+        taps = role_taps(r % 4, c % 4, target["strip"], target["role"])
+        total = int(frames[number][r - 3:r + 4, c - 3:c + 4][taps].sum())
+        assert total in target["sums"], (number, r, c)
+        assert mean_reaches_output(detail, target["strip"], target["role"], target["step"]), (number, r, c)
+
+
 # CASES
 # Each frame is (width, height, gain, page, pd_enable, cnn_enable).
 def case_workload(rng, channels):
@@ -228,17 +375,32 @@ def case_narrow(rng, channels):
 
 
 def case_flags(rng, channels):
-    frames = [(64, 16, 0, 0, 1, 1)] * 2
     flags = flags_case_map(rng)
     first = scene(16, 64, rng, segment=16)
-    flagged = flags[:16, :64]
-    pixels = [np.where(flagged, 0, first), np.where(flagged, 1023, first)]
-    return frames, pixels, sensible_weights(rng, channels), flags
+    weights = sensible_weights(rng, channels)
+
+    # Frames 2 and 3 read page 1, frames 4 and 5 all of page 0
+    flags[64:128] = three_pixel_lattice(64)
+    flags[16:64] = far_candidate_units(48)
+    frames = [(64, 16, 0, 0, 1, 1)] * 2 + [(64, 64, 2, 1, 1, 1)] * 2 + [(64, 64, 1, 0, 1, 1)] * 2
+    pixels = []
+    for content, flagged in ((first, flags[:16]), (grey_texture(64, 64, rng), flags[64:128]),
+                             (grey_texture(64, 64, rng), flags[:64])):
+        pixels += [np.where(flagged, 0, content), np.where(flagged, 1023, content)]
+    return frames, pixels, weights, flags
 
 
 def case_defaults(rng, channels):
-    frames = [(64, 16, 0, 0, 0, 0)]
-    return frames, [scene(16, 64, rng, segment=16)], sensible_weights(rng, channels), random_map(rng)
+    pixels = [scene(16, 64, rng, segment=16)]
+    weights = sensible_weights(rng, channels)
+    flags = random_map(rng)
+
+    # Rounding windows in the frames after the first
+    words = map_words(flags)
+    rounding, placed = rounding_frames(rng, weights, words)
+    check_rounding(rounding, placed, weights, words)
+    pixels += rounding
+    return [(64, 16, 0, 0, 0, 0)] * len(pixels), pixels, weights, flags
 
 
 def case_tall(rng, channels):
@@ -411,9 +573,14 @@ def generate(name, seed, build, channels, destination):
         details.append(detail)
 
     if name == "flags":
-        assert np.array_equal(expected[0], expected[1]), "flagged raw values reach the output"
+        for first in range(0, len(frames), 2):
+            assert np.array_equal(expected[first], expected[first + 1]), "flagged raw values reach the output"
         assert (tally.candidate > 0).all(), tally.candidate
         assert len({(r % 4, c % 4) for r, c in zip(*np.nonzero(flags[:16, :64]))}) == 16
+
+        # Every window position takes every candidate
+        taken = sum(np.stack([(detail["candidate"] == k).sum(axis=(0, 1)) for k in range(1, 6)]) for detail in details)
+        assert taken.min() > 0, np.argwhere(taken == 0)
 
     folder = destination / name
     header = f"{HEADER}, case {name}, seed {seed}, channels {channels}"

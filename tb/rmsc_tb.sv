@@ -947,7 +947,7 @@ module rmsc_tb;
   int margin_wait_least = NEVER;
   int latency_most = 0;
   bit margin_check = 1'b0;
-  int compare_frame = -1;
+  bit compare_pairs = 1'b0;  // each odd frame equals the frame before it
   logic [9:0] first_frame_out [0:BUFFER_PIXELS-1];
   int frames_checked = 0;
   int frames_abandoned = 0;
@@ -1000,13 +1000,13 @@ module rmsc_tb;
       else
         errors++;
     end
-    if (compare_frame >= 0 && entry.frame == 0)
+    if (compare_pairs && entry.frame % 2 == 0)
       first_frame_out[k] = pix_out_data;
-    if (compare_frame >= 0 && entry.frame == compare_frame && pix_out_data !== first_frame_out[k]) begin
+    if (compare_pairs && entry.frame % 2 == 1 && pix_out_data !== first_frame_out[k]) begin
       frame_differences++;
       if (frame_differences <= 8)
-        fail($sformatf("frames 0 and %0d differ at row %0d column %0d: %03h and %03h",
-                       compare_frame, r, c, first_frame_out[k], pix_out_data));
+        fail($sformatf("frames %0d and %0d differ at row %0d column %0d: %03h and %03h",
+                       entry.frame - 1, entry.frame, r, c, first_frame_out[k], pix_out_data));
     end
 
     // exact port timing
@@ -1264,28 +1264,34 @@ module rmsc_tb;
     int differing;
     int width;
     int size;
+    int base;
     bit position_seen [0:15];
-    watchdog_cycles = 100000;
+    watchdog_cycles = 150000;
     power_up();
     load_case("flags");
-    width = frame_width[0];
-    size = frame_width[0] * frame_height[0];
-    differing = 0;
-    for (int i = 0; i < 16; i++)
-      position_seen[i] = 1'b0;
-    for (int k = 0; k < size; k++) begin
-      if (input_pixels[k] != input_pixels[size + k]) begin
-        differing++;
-        position_seen[4 * ((k / width) % 4) + (k % width) % 4] = 1'b1;
+    if (frame_count % 2 != 0)
+      fail($sformatf("case flags holds %0d frames, not pairs", frame_count));
+    for (int f = 0; f + 1 < frame_count; f += 2) begin
+      width = frame_width[f];
+      size = frame_width[f] * frame_height[f];
+      base = frame_base[f];
+      differing = 0;
+      for (int i = 0; i < 16; i++)
+        position_seen[i] = 1'b0;
+      for (int k = 0; k < size; k++) begin
+        if (input_pixels[base + k] != input_pixels[base + size + k]) begin
+          differing++;
+          position_seen[4 * ((k / width) % 4) + (k % width) % 4] = 1'b1;
+        end
       end
+      for (int i = 0; i < 16; i++)
+        if (!position_seen[i])
+          fail($sformatf("case flags frames %0d and %0d differ at no pixel of tile position %0d", f, f + 1, i));
+      $display("case flags: frames %0d and %0d differ at %0d pixels", f, f + 1, differing);
     end
-    for (int i = 0; i < 16; i++)
-      if (!position_seen[i])
-        fail($sformatf("case flags changes no pixel at tile position %0d", i));
-    $display("case flags: the frames differ at %0d pixels", differing);
-    compare_frame = 1;
-    load_for_frames(0, 1);
-    play_frames(0, 1, GAPS_NONE);
+    compare_pairs = 1'b1;
+    load_for_frames(0, frame_count - 1);
+    play_frames(0, frame_count - 1, GAPS_NONE);
     wait_outputs(20000);
   endtask
 
@@ -1668,9 +1674,11 @@ module rmsc_tb;
     wait_commit_done("automatic transfer after power-up");
     pix_idle(200);
     load_case("defaults");
-    if (!frame_committed(0))
-      fail("case defaults is not at the register defaults");
-    send_frame(0, GAPS_NONE, 1'b1);
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_committed(f))
+        fail($sformatf("case defaults frame %0d is not at the register defaults", f));
+      send_frame(f, GAPS_NONE, 1'b1);
+    end
     wait_outputs(20000);
     if (ring_writes != 0)
       fail($sformatf("%0d ring writes in a run that must have none", ring_writes));
@@ -1831,6 +1839,24 @@ module rmsc_tb;
     wait_outputs(20000);
   endtask
 
+  // Each access follows the one before it as soon as that is answered
+  task automatic alternate_memories(input int map_word, input int weight_word, input int pattern);
+    logic [31:0] value;
+    int retries;
+    write_word(1'b1, map_word, pattern);
+    write_word(1'b0, weight_word, pattern);
+    for (int l = 0; l < 2; l++) begin
+      ring_do(KIND_READ, lane_addr(1'b1, map_word, 1 - l), '0, MEMORY_LIMIT, value, retries);
+      mem_transfers++;
+      if (value !== lane_value(1'b1, map_word, 1 - l, pattern))
+        fail($sformatf("map word %0d lane %0d reads %08h after a weight write", map_word, 1 - l, value));
+      ring_do(KIND_READ, lane_addr(1'b0, weight_word, 15 * l), '0, MEMORY_LIMIT, value, retries);
+      mem_transfers++;
+      if (value !== lane_value(1'b0, weight_word, 15 * l, pattern))
+        fail($sformatf("weight word %0d lane %0d reads %08h after a map read", weight_word, 15 * l, value));
+    end
+  endtask
+
   // RUN: RING
   task automatic run_ring();
     int tags [0:1];
@@ -1972,6 +1998,21 @@ module rmsc_tb;
     wait_outputs(20000);
     check_word(1'b0, 48, 3, "weight write behind the stream");
     check_word(1'b1, 2, 0, "map word");
+
+    // map and weight accesses back to back, idle and behind the stream
+    for (int round = 0; round < 2; round++) begin
+      fork
+        if (round == 1)
+          send_frame(0, GAPS_NONE, 1'b1);
+        begin
+          while (round == 1 && source_row < 4)
+            @(negedge ring_clk);
+          for (int i = 0; i < 4; i++)
+            alternate_memories(100 + 4 * round + i, 56 + 4 * round + i, 20 + 4 * round + i);
+        end
+      join
+      wait_outputs(20000);
+    end
 
     // reads come from the macro, and a last lane writes the lanes staged for another word
     for (int l = 0; l < 15; l++)
