@@ -286,3 +286,10 @@ reset, so a gated bank still resets. The held crossing data (the staging
 registers, the held address and configuration, and the read data) has no
 reset, so its gates leave the reset out and the staged lanes survive a ring
 reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2d4a7fb, in which ``CNN_CHANNELS`` became 3. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and the change and its reason are recorded in runs/.

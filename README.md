@@ -24,9 +24,9 @@ edge, the two weight macros in the east corners, and the logic between them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +7.4 ps after placement (not yet routed) | runs/place_c3.rst |
+| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +7.4 ps after placement, +50.7 ps after the clock tree, -1.2 ps after global route | runs/place_c3.rst, runs/route_c3.rst |
 | ring clock, 120 ps uncertainty | WNS >= 0 | +1724 ps after placement | runs/place_c3.rst |
-| hold at FF, 8 ps uncertainty | >= 0 | -8.5 ps after placement, before the clock tree and hold repair | runs/place_c3.rst |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps after global route | runs/route_c3.rst |
 | throughput | 1000 pixels per kilocycle | 1000 | bench run `workload` |
 | latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles (margin 2) | bench run `workload` |
 | SLVT share | at most 28% | 0% after placement | runs/place_c3.rst |
@@ -69,10 +69,16 @@ full sign-off.
 | doc/ | specification, interface, verification plan, design review |
 | runs/ | run records, report excerpts and layout pictures |
 
+The RTL is frozen at commit 2d4a7fb (specification, RTL freeze).
+
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run are not yet recorded for
-  this netlist.
+- Detailed routing, GDS, the full sign-off run and the trial for the kit
+  update are not yet recorded for this netlist. The figures above come from
+  the flow's own reports with estimated parasitics, not from sign-off.
+- Two mutants of the ring client's map-request condition survive: they only
+  delay a read response by one ring cycle, which the interface does not fix
+  (doc/verification.rst).
 - The locked limits give `cells = 104000`, twice the planned 52,000 cells of the
   requirements. The size check therefore allows up to 156,000 cells; the
   design's own count is 57,039.
