@@ -35,7 +35,7 @@ set drop {}
 foreach net {VDD VSS} {
   tee -variable analysis [list analyze_power_grid -net $net -corner slow \
     -voltage_file $reports_dir/6_final_drop_$net.csv -error_file $reports_dir/6_final_grid_$net.rpt]
-  if {[regexp {Worst IR drop\s*:\s*(\S+)\s*V} $analysis -> worst]} {
+  if {[regexp {Worstcase IR drop\s*:\s*(\S+)\s*V} $analysis -> worst]} {
     lappend drop ir_drop_${net}_mv [format %.2f [expr {1000 * $worst}]]
   }
 }

@@ -6,7 +6,11 @@ source $::env(BLOCK_DIR)/clock.tcl
 
 # GLOBAL ROUTE
 # global_route stops with an error when overflow remains.
-global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_congestion.rpt -verbose
+tee -variable routing [list global_route -congestion_iterations 50 \
+  -congestion_report_file $reports_dir/5_congestion.rpt -verbose]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} $routing -> overflow]} {
+  error "global route gave no congestion summary"
+}
 
 # REPAIR ON ROUTED PARASITICS
 # Setup repair on global-route parasitics ran for over ten minutes without a
@@ -20,18 +24,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
-write_stage_report 5_global_route
-
-# FILL
-# Every row is filled ahead of the detailed route, so that the router sees the
-# decap cells and no fill is dropped beside a finished wire.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+write_stage_report 5_global_route [list global_route_overflow $overflow]
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
+
+# FILL
+# Every row is filled after the detailed route, which keeps about 120,000 fill
+# instances out of the router's memory.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 write_stage 5_route
 estimate_parasitics -placement

@@ -204,8 +204,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set opcode [$decoder next]] ne "END_DECODE"} {
-    if {$opcode in {PATH JUNCTION SHORT VWIRE}} {
+  set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_opcodes} {
       set signal_top [expr {max($signal_top, [[$decoder getLayer] getRoutingLevel])}]
     }
   }
