@@ -15,4 +15,7 @@ structure   PASS   no latch, loop, constant output, unread input or bad driver
 equiv       PASS   scan netlist against the synthesized one, scan_en and
                    test_mode at 0, scan outputs not compared
 crossings   PASS   7 of 7 items; the shift mode was not searched
+gatesim     PASS   22 of 22: the 11 bench runs on the synthesized netlist and
+                   on this netlist, from random starts and from all ones, in
+                   454 s
 =========== ====== ============================================================
