@@ -43,6 +43,20 @@ endpoint, 1.2 ps short. Detailed routing was started with this database.
 Detailed route
 --------------
 
-The first pass of the detailed router ended with 28,062 violations after
-35 minutes and 24 GB, and the optimization passes were still running when
-this record was written. The result is not yet recorded.
+The detailed router ran on 8 threads for 144 minutes with a peak of 27 GB,
+sharing the machine with other runs for part of the time. Fill was placed
+before it. The violations after each pass fell from 28,062 to 6,578, 5,638,
+342, 40, 12, 11, 11 and 0::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    router_violations 0
+
+The routed database is build/rmsc/5_route.odb (runs/rmsc_route.png). Its
+stage report times placement-style estimates, not the routed wires, so the
+routed slack comes from the extraction in the finish stage and from sign-off.
+Most of the router's time went into the first two passes. Where their
+violations lay was not analysed, since the router writes its report only at
+the end. The logic is packed into the east half of the core at the placement
+density of 0.60, with the south-west of the core empty (runs/rmsc_place.png);
+a lower density would spread it out, and is the first thing to try if routing
+time matters.
