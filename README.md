@@ -14,9 +14,9 @@ The block is one flat ASAP7 design with 11 fakeram macros and about 57,000
 standard cells (`CNN_CHANNELS` = 3), built by our own Tcl flow on OpenROAD and
 Yosys and judged by the installed `signoff` command.
 
-![placed layout](runs/rmsc_place.png)
+![routed layout](runs/rmsc_final.png)
 
-The picture shows the placed block: the eight line-buffer macros in one row
+The picture shows the routed block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
@@ -24,15 +24,15 @@ edge, the two weight macros in the east corners, and the logic between them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +7.4 ps after placement, +50.7 ps after the clock tree, -1.2 ps after global route | runs/place_c3.rst, runs/route_c3.rst |
-| ring clock, 120 ps uncertainty | WNS >= 0 | +1724 ps after placement | runs/place_c3.rst |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps after global route | runs/route_c3.rst |
+| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | -25.1 ps routed and extracted (one endpoint); +50.7 ps after the clock tree | runs/final_c3.rst, runs/route_c3.rst |
+| ring clock, 120 ps uncertainty | WNS >= 0 | +1635 ps routed and extracted | runs/final_c3.rst |
+| hold at FF, 8 ps uncertainty | >= 0 | -8.0 ps routed and extracted (input port to input register) | runs/final_c3.rst |
 | throughput | 1000 pixels per kilocycle | 1000 | bench run `workload` |
 | latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles (margin 2) | bench run `workload` |
-| SLVT share | at most 28% | 0% after placement | runs/place_c3.rst |
+| SLVT share | at most 28% | 0.3% routed | runs/final_c3.rst |
 | starting utilization | 52% | 52% (floorplan), 54.3% after placement | runs/place_c3.rst |
 | outline | 2:1 | 290.0 x 145.0 um die | runs/place_c3.rst |
-| static IR drop | at most 3% per rail | not yet measured | |
+| static IR drop | at most 3% per rail | 11.8% on VDD in the flow's estimate at default activity | runs/final_c3.rst |
 | size | about 52,000 cells | 57,039 synthesized at `CNN_CHANNELS` = 3 | runs/first_synthesis.rst |
 
 The block is **not signed off**. What is open is listed in signoff/pending and
@@ -73,9 +73,13 @@ The RTL is frozen at commit 2d4a7fb (specification, RTL freeze).
 
 ## Open items
 
-- Detailed routing, GDS, the full sign-off run and the trial for the kit
-  update are not yet recorded for this netlist. The figures above come from
-  the flow's own reports with estimated parasitics, not from sign-off.
+- The routed database misses setup by 25 ps and hold by 8 ps in the flow's
+  own extracted timing; the ECO that repairs them on the routed database has
+  not been run. The static drop is far over its limit in the flow's estimate,
+  so the power grid needs more straps or feed points.
+- The figures above come from the flow's own reports, not from sign-off.
+  The sign-off run and its misses are recorded in runs/signoff.rst and
+  signoff/pending.
 - Two mutants of the ring client's map-request condition survive: they only
   delay a read response by one ring cycle, which the interface does not fix
   (doc/verification.rst).
