@@ -7,7 +7,9 @@ read_spef $results_dir/6_final.spef
 # The clock ports' driving cell would otherwise be counted into every arc of
 # the model.
 foreach clock [all_clocks] {
-  set_drive 0 [get_property $clock sources]
+  foreach source [get_property $clock sources] {
+    set_drive 0 [get_ports [get_full_name $source]]
+  }
 }
 
 set corner [lindex $corners 0]
