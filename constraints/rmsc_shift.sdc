@@ -60,16 +60,37 @@ set_output_delay {*}$ring_arrival -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
 # SCAN INTERFACE
-# A chain runs on either clock, and which one is settled only when the chains
-# are stitched, so each scan port is given both.
-set_input_delay {*}$pix_arrival -max 3000 [get_ports scan_in*]
-set_input_delay {*}$pix_arrival -min 0 [get_ports scan_in*]
-set_input_delay {*}$ring_arrival -max 3000 -add_delay [get_ports scan_in*]
-set_input_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$pix_arrival -max 3000 [get_ports scan_out*]
-set_output_delay {*}$pix_arrival -min 0 [get_ports scan_out*]
-set_output_delay {*}$ring_arrival -max 3000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_out*]
+# Each chain shifts on one clock. Once the chains are stitched, the chain list
+# names that clock and each scan port is timed against it alone; a port given
+# both clocks would be timed as a crossing. Before stitching every port is
+# given both.
+set chain_clock {}
+if {[info exists ::env(SCAN_CHAIN_LIST)] && [file exists $::env(SCAN_CHAIN_LIST)]} {
+  set listing [open $::env(SCAN_CHAIN_LIST)]
+  foreach line [split [read $listing] "\n"] {
+    lassign [split $line "\t"] chain clock
+    if {$clock ne ""} { dict set chain_clock $chain $clock }
+  }
+  close $listing
+}
+if {[dict size $chain_clock] > 0} {
+  dict for {chain clock} $chain_clock {
+    set arrival [expr {$clock eq "pix_clk" ? $pix_arrival : $ring_arrival}]
+    set_input_delay {*}$arrival -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max 3000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+} else {
+  set_input_delay {*}$pix_arrival -max 3000 [get_ports scan_in*]
+  set_input_delay {*}$pix_arrival -min 0 [get_ports scan_in*]
+  set_input_delay {*}$ring_arrival -max 3000 -add_delay [get_ports scan_in*]
+  set_input_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_in*]
+  set_output_delay {*}$pix_arrival -max 3000 [get_ports scan_out*]
+  set_output_delay {*}$pix_arrival -min 0 [get_ports scan_out*]
+  set_output_delay {*}$ring_arrival -max 3000 -add_delay [get_ports scan_out*]
+  set_output_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_out*]
+}
 
 # CROSSINGS
 # Every path from ring to pixel ends in a synchroniser or in held data that a

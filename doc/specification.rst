@@ -293,3 +293,8 @@ RTL freeze
 The RTL is frozen at commit 2d4a7fb, in which ``CNN_CHANNELS`` became 3. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, and the change and its reason are recorded in runs/.
+
+The trial for the kit update on the first routed database (runs/, trial for
+the kit update) lost 86 ps of setup on the pixel clock at SS. The frozen
+design's setup target is therefore +86 ps at SS on ``pix_clk``; the other
+targets are those of the requirements.

@@ -14,6 +14,7 @@ sdc = ["constraints/rmsc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rmsc_shift.sdc"]
+vars = { SCAN_CHAIN_LIST = "build/rmsc/scan_chains.txt" }
 
 # CLOCK AND RESET PORTS
 # The neighbouring stages drive the clocks and resets like the data ports.
