@@ -24,15 +24,15 @@ edge, the two weight macros in the east corners, and the logic between them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | -25.1 ps routed and extracted (one endpoint); +50.7 ps after the clock tree | runs/final_c3.rst, runs/route_c3.rst |
+| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= +86 ps (frozen target, see the kit-update trial) | -25.1 ps in sign-off (one endpoint); -111.2 ps under the kit update | runs/signoff.rst, runs/trial_r4.rst |
 | ring clock, 120 ps uncertainty | WNS >= 0 | +1635 ps routed and extracted | runs/final_c3.rst |
-| hold at FF, 8 ps uncertainty | >= 0 | -8.0 ps routed and extracted (input port to input register) | runs/final_c3.rst |
+| hold at FF, 8 ps uncertainty | >= 0 | -7.2 ps in sign-off (input port to input register, 10 endpoints) | runs/signoff.rst |
 | throughput | 1000 pixels per kilocycle | 1000 | bench run `workload` |
 | latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles (margin 2) | bench run `workload` |
 | SLVT share | at most 28% | 0.3% routed | runs/final_c3.rst |
 | starting utilization | 52% | 52% (floorplan), 54.3% after placement | runs/place_c3.rst |
 | outline | 2:1 | 290.0 x 145.0 um die | runs/place_c3.rst |
-| static IR drop | at most 3% per rail | 11.8% on VDD in the flow's estimate at default activity | runs/final_c3.rst |
+| static IR drop | at most 3% per rail | 1.12% (VSS) in sign-off at the workload's 107 mW, fed over the whole M9 pins; 11.8% in the flow's own estimate at SS and default activity | runs/signoff.rst, runs/final_c3.rst |
 | size | about 52,000 cells | 57,039 synthesized at `CNN_CHANNELS` = 3 | runs/first_synthesis.rst |
 
 The block is **not signed off**. What is open is listed in signoff/pending and
@@ -73,13 +73,19 @@ The RTL is frozen at commit 2d4a7fb (specification, RTL freeze).
 
 ## Open items
 
-- The routed database misses setup by 25 ps and hold by 8 ps in the flow's
-  own extracted timing; the ECO that repairs them on the routed database has
-  not been run. The static drop is far over its limit in the flow's estimate,
-  so the power grid needs more straps or feed points.
-- The figures above come from the flow's own reports, not from sign-off.
-  The sign-off run and its misses are recorded in runs/signoff.rst and
-  signoff/pending.
+- The first sign-off run (runs/signoff.rst) passes 27 checks and fails
+  slack (25 ps of setup at SS on one endpoint, hold misses of 3 to 25 ps at
+  ports and scan inputs) and electrical (51 slew violations). These stand in
+  signoff/pending; the ECO stage that repairs them on the routed database has
+  not been completed.
+- The kit-update trial costs 86 ps, so the frozen design must close at +86 ps
+  at SS; it misses that by 111 ps. The cause is the fanout of the stage-4
+  tile-position registers (runs/trial_r4.rst).
+- The drop in sign-off is fed over the whole M9 pins; with real bump
+  positions as feed points it will be higher, and the flow's own estimate
+  reads 11.8%. Bump feed points are not yet given to sign-off.
+- That run was started on the routed database by hand, not by
+  `make signoff` from a clean checkout, and has no `--record` yet.
 - Two mutants of the ring client's map-request condition survive: they only
   delay a read response by one ring cycle, which the interface does not fix
   (doc/verification.rst).
