@@ -131,3 +131,12 @@ reset-sim:
 
 scan-sim: finish
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v --chains $(RESULTS_DIR)/scan_chains.txt --work $(RESULTS_DIR)/scan_shift
+
+# ECO
+# Setup and hold repair on the routed database, timed on its extracted
+# parasitics. Only new and resized cells move, and only their nets are routed
+# again.
+.PHONY: eco
+
+eco: finish
+	$(call run_stage,eco,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SETUP) flow/eco.tcl $(BLOCK_DIR)/eco.tcl,$(RESULTS_DIR)/7_eco.odb,$(RUN_OPENROAD) flow/eco.tcl)
