@@ -14,6 +14,8 @@ lock         PASS
 design       PASS
 bench        PASS   15 of 15 items
 coverage     PASS
+rtl          PASS   6 of 6
+goals        PASS
 mutants      PASS   survivors 3 and 34 (ring client map request), 104 (a
                     stage-4 gate's reset term, seen by our reset simulation)
 gatesim      PASS   22 of 22
@@ -43,11 +45,20 @@ electrical   FAIL   51 pins over the 320 ps slew limit
 antenna      N/A    the kit has no antenna rules
 frozen       N/A    the configuration freezes nothing
 rebuilt      N/A    no view is listed
+levels       N/A    no hardened block
+faults       N/A    no project fault listed
+record       ERROR  no row in runs/signoff.csv yet
 ============ ====== ==========================================================
 
-The checks rtl, goals, faults and record had not finished or not been
-reached when this record was written; record needs a first run with
-``--record``, which has not been made.
+The run took 48 minutes and ended::
+
+    figures: bench_pixels_per_kilocycle=1000 bench_latency_margin_cycles=2 synth_cells=57028 die_area_um2=42044 core_area_um2=41109 cell_area_um2=7899.6 wire_length_um=4.8886e+05 power_mw=107.19 period_ns=1 setup_slack_ns=-2.5381 hold_slack_ns=-0.025151
+    SIGNOFF FAIL rmsc (not signed off): 25 passed; failed: slack, electrical, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+rtl (the final netlist against the RTL) and goals passed as well. record
+failed because runs/signoff.csv has no row yet: the run was made without
+``--record``. The setup slack figure of -2.54 ns is the shift-mode miss that
+the constraints caused, described below.
 
 Slack
 -----

@@ -73,11 +73,12 @@ The RTL is frozen at commit 2d4a7fb (specification, RTL freeze).
 
 ## Open items
 
-- The first sign-off run (runs/signoff.rst) passes 27 checks and fails
+- The first sign-off run (runs/signoff.rst) passes 25 checks and fails
   slack (25 ps of setup at SS on one endpoint, hold misses of 3 to 25 ps at
   ports and scan inputs) and electrical (51 slew violations). These stand in
-  signoff/pending; the ECO stage that repairs them on the routed database has
-  not been completed.
+  signoff/pending, with record (no run recorded yet). The ECO stage that
+  repairs them on the routed database was written, and its first run was
+  stopped in the detailed router (runs/eco_c3.rst).
 - The kit-update trial costs 86 ps, so the frozen design must close at +86 ps
   at SS; it misses that by 111 ps. The cause is the fanout of the stage-4
   tile-position registers (runs/trial_r4.rst).
