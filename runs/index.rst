@@ -15,11 +15,17 @@ first flow, trial   4        global rte -72.8    -14081   +10.0     0     n/a   
 place_c3            3        place      +7.4     0        -8.5      n/a   n/a       6,624 at synthesis
 route_c3            3        cts        +50.7    0        +9.9      n/a   n/a       not recorded
 route_c3            3        global rte -1.2     -1.2     +10.0     0     n/a       not recorded
+route_c3            3        det. route n/a      n/a      n/a       0     0         not recorded
+final_c3            3        extracted  -25.1    -25.1    -8.0      0     0         7,900 (sign-off)
+signoff             3        sign-off   -25.1    -25.1    -7.2      0     0         7,900
+eco_c3              3        eco        stopped  n/a      n/a       n/a   962       n/a
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
 optimization pass, with 19,205 violations left, to free memory for the run at
 three channels. Records: first_synthesis.rst (cell counts and the channel
 count), place_c3.rst (placement at three channels), route_c3.rst (clock tree
-and routing at three channels). The three-channel runs use the RTL of commit
+and routing at three channels), final_c3.rst (finish and extraction),
+signoff.rst (first sign-off run), trial_r4.rst (kit-update trial), eco_c3.rst
+(first timing ECO, stopped), logic_cts.rst (logic checks before routing). The three-channel runs use the RTL of commit
 2d4a7fb and the flow of commit 04a28d0.
