@@ -78,7 +78,7 @@ chain runs on the ring clock was also timed as a crossing from the pixel
 clock and held to the 1 ns crossing bound. The shift constraints now read the
 chain list that the stitch writes and give each scan port its own chain's
 clock alone. A run of slack, sdc, constrained and exceptions with the new
-constraints (build/lead/timing2) removed every shift setup miss and passed
+constraints (``--only slack,sdc,constrained,exceptions``) removed every shift setup miss and passed
 exceptions, constrained and sdc. What remains is 25 ps of setup at SS on one
 endpoint and hold misses of 3 to 25 ps at the ports and scan inputs, which
 the ECO on the routed database is to repair, together with the 51 slew
