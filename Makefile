@@ -6,6 +6,7 @@ BLOCK_DIR ?= blocks/$(BLOCK)
 RESULTS_DIR ?= build/$(BLOCK)
 NETLIST ?= $(RESULTS_DIR)/1_synth.v
 FUNC_SDC ?= constraints/$(BLOCK)_func.sdc
+SHIFT_SDC ?= constraints/$(BLOCK)_shift.sdc
 SCAN_SWAP ?= flow/scan_swap.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
 RTL_FILES := $(shell jq -r '.files | join(" ")' design.json)
@@ -19,12 +20,12 @@ YOSYS ?= yosys
 # A netlist given from elsewhere skips synthesis.
 SYNTH_TARGET ?= $(if $(filter $(RESULTS_DIR)/1_synth.v,$(NETLIST)),synth)
 
-export FLOW_HOME PYTHON_EXE BLOCK_DIR RESULTS_DIR NETLIST FUNC_SDC SCAN_SWAP SCAN_STITCH THREADS RTL_FILES
+export FLOW_HOME PYTHON_EXE BLOCK_DIR RESULTS_DIR NETLIST FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH THREADS RTL_FILES
 export SYNTH_DIR = $(RESULTS_DIR)
 
 STAMPS = $(RESULTS_DIR)/stamps
 LOGS = $(RESULTS_DIR)/logs
-SETUP = flow/common.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
+SETUP = flow/common.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
 RUN_OPENROAD = $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 # STAGE RUNNER
@@ -45,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route finish views signoff-early check-floorplan
+.PHONY: synth floorplan place cts groute route finish views signoff-early check-floorplan
 
 synth:
 	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,$(RESULTS_DIR)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
@@ -59,8 +60,11 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,$(RESULTS_DIR)/3_place.odb $(SETUP) flow/cts.tcl $(BLOCK_DIR)/clock.tcl,$(RESULTS_DIR)/4_cts.odb,$(RUN_OPENROAD) flow/cts.tcl)
 
-route: cts
-	$(call run_stage,route,$(RESULTS_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/picture.py,$(RESULTS_DIR)/5_route.odb,$(RUN_OPENROAD) flow/route.tcl)
+groute: cts
+	$(call run_stage,groute,$(RESULTS_DIR)/4_cts.odb $(SETUP) flow/groute.tcl $(BLOCK_DIR)/clock.tcl,$(RESULTS_DIR)/5_1_grt.odb,$(RUN_OPENROAD) flow/groute.tcl)
+
+route: groute
+	$(call run_stage,route,$(RESULTS_DIR)/5_1_grt.odb $(SETUP) flow/route.tcl flow/picture.py,$(RESULTS_DIR)/5_route.odb,$(RUN_OPENROAD) flow/route.tcl)
 
 finish: route
 	$(call run_stage,finish,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(RUN_OPENROAD) flow/finish.tcl)
@@ -100,9 +104,12 @@ test-layout: place
 # judge the result.
 .PHONY: signoff kit-update trial-r4
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(BLOCK) \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK) \
 	  | tee $(SIGNOFF_OUT)/$(BLOCK).log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK).status
 	CHECK_DB=$(RESULTS_DIR)/6_final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) scan-sim reset-sim

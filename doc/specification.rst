@@ -199,7 +199,7 @@ stage estimate and classifier path                 CNN path
 1     input register at the west pins
 2     window (rows outside the frame replaced as each column enters), flags, formation control
 3     bordered window (column replacement and the offsets of a line's last three outputs)
-4     flagged-tap replacement, one-hot tile-position selects, CNN tap copy, ``cnn_enable``
+4     flagged-tap replacement, one-hot tile-position selects, parity copies, CNN tap copy, ``cnn_enable``
 5     flag-masked gradient terms; line sums         weight word at the macro pins; taps and negatives
 6     gradient partial sums; strip sums, reciprocals Booth rows of the first layer in carry-save form
 7     gradient sums; products, X minus Y            ``a_k``
@@ -213,6 +213,11 @@ stage estimate and classifier path                 CNN path
 
 Stage 4 replaces flagged taps for both paths, one stage more than the first
 plan, so 13 of the 15 available stages are used.
+
+The gradient terms choose their taps by the window's parity (bit 0 of the
+tile row and of the tile column). Stage 4 holds one copy of that pair for
+each of the 96 terms (192 registers), so that each copy drives only its own
+term's selects; synthesis keeps the copies apart.
 
 After the last line of a frame, the block drains three further lines from the
 stored lines, one pixel a cycle, starting in the cycle after the last ``eol``.
@@ -293,6 +298,14 @@ RTL freeze
 The RTL is frozen at commit 2d4a7fb, in which ``CNN_CHANNELS`` became 3. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, and the change and its reason are recorded in runs/.
+
+Changes after the freeze:
+
+- Stage-4 parity copies (one register pair for each gradient term, in place
+  of the single tile row and column registers). Reason: the trial for the
+  kit update, whose 46 failing endpoints all lay behind the fanout of the
+  single pair. The function is unchanged; the bench's expected outputs are
+  the same.
 
 The trial for the kit update on the first routed database (runs/, trial for
 the kit update) lost 86 ps of setup on the pixel clock at SS. The frozen

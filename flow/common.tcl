@@ -96,9 +96,29 @@ proc with_shift_ports_free {body} {
   read_constraints $::timing_constraints
 }
 
-proc repair_hold {} {
+# The functional constraints hold the scan inputs at 0, so the paths from
+# them into each chain's first flop are timed only in the shift mode. Once
+# the chains are stitched, hold is repaired once more under the shift
+# constraints, with each scan port on its chain's clock. Those constraints
+# also hold the resets, which the functional ones leave free, so that case
+# is undone before the functional constraints are read again.
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} { set margin $::hold_margin }
   with_shift_ports_free {
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $margin
+  }
+  set chains $::results_dir/scan_chains.txt
+  if {[file exists $chains]} {
+    set ::env(SCAN_CHAIN_LIST) $chains
+    unset_case_analysis [get_ports $::shift_ports]
+    read_constraints $::env(SHIFT_SDC)
+    # OpenSTA passes no clock edge through a clock gate whose scan enable is
+    # held at 1, which would leave the gated registers untimed; left free,
+    # the enable still lets every scan input path be timed for hold.
+    unset_case_analysis [get_ports $::scan_enable_port]
+    repair_timing -hold -hold_margin $margin
+    unset_case_analysis [get_ports $::shift_held_ports]
+    read_constraints $::timing_constraints
   }
 }
 

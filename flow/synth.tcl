@@ -49,6 +49,15 @@ if {[info exists ::env(CNN_CHANNELS)]} {
 read_slang --keep-hierarchy --top rmsc {*}$parameter_args {*}$::env(RTL_FILES)
 hierarchy -check -top rmsc
 
+# KEPT COPIES
+# The window registers one copy of the tile parity for each gradient term
+# (see the specification's pipeline section). Equal registers would be merged
+# into one again, so the copies are kept apart.
+yosys proc
+select -set parity_copies w:s4_parity_copy %ci1 c:* %i
+select -assert-min 1 @parity_copies
+setattr -set keep 1 @parity_copies
+
 # COARSE SYNTHESIS
 synth -top rmsc -booth -run :fine
 design -save coarse

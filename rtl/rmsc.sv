@@ -165,9 +165,8 @@ module rmsc #(
   logic         s4_valid;
   logic         s4_sof;
   logic         s4_eol;
-  logic [1:0]   s4_tile_row;
-  logic [1:0]   s4_tile_col;
   logic [15:0]  s4_tile_onehot;
+  logic [95:0][1:0] s4_parity_copy;
   logic [489:0] s4_taps;
   logic [48:0]  s4_flags;
 
@@ -282,9 +281,8 @@ module rmsc #(
     .s4_valid           (s4_valid),
     .s4_sof             (s4_sof),
     .s4_eol             (s4_eol),
-    .s4_tile_row        (s4_tile_row),
-    .s4_tile_col        (s4_tile_col),
     .s4_tile_onehot     (s4_tile_onehot),
+    .s4_parity_copy     (s4_parity_copy),
     .s4_taps            (s4_taps),
     .s4_flags           (s4_flags)
   );
@@ -321,8 +319,7 @@ module rmsc #(
     .s5_valid       (s5_valid),
     .s6_valid       (s6_valid),
     .s7_valid       (s7_valid),
-    .s4_row_odd     (s4_tile_row[0]),
-    .s4_column_odd  (s4_tile_col[0]),
+    .s4_parity      (s4_parity_copy),
     .s4_taps        (s4_taps),
     .s4_flags       (s4_flags),
     .s8_direction   (s8_direction)

@@ -7,8 +7,9 @@ module rmsc_gradient (
   input  logic         s5_valid,
   input  logic         s6_valid,
   input  logic         s7_valid,
-  input  logic         s4_row_odd,         // s4_tile_row[0]
-  input  logic         s4_column_odd,      // s4_tile_col[0]
+  // One copy of {tile row bit 0, tile column bit 0} for each term, so that
+  // each copy selects only its own term's taps (see the window).
+  input  logic [95:0][1:0] s4_parity,
   input  logic [489:0] s4_taps,
   input  logic [48:0]  s4_flags,
   output logic [1:0]   s8_direction
@@ -171,11 +172,8 @@ module rmsc_gradient (
   // S5 ABSOLUTE DIFFERENCES
   // A difference is kept in ones' complement form, |a - b| = magnitude +
   // correction, and the correction bits are added in the trees below.
-  logic [1:0]  parity;
   logic [9:0]  s5_magnitude [TERMS];
   logic [TERMS-1:0] s5_correction;
-
-  assign parity = {s4_row_odd, s4_column_odd};
 
   for (genvar t = 0; t < TERMS; t++) begin : term
     logic [3:0][9:0] first_choice;
@@ -187,6 +185,9 @@ module rmsc_gradient (
     logic            keep;
     logic [10:0]     difference;
     logic [9:0]      magnitude;
+    logic [1:0]      parity;
+
+    assign parity = s4_parity[t];
 
     for (genvar p = 0; p < 4; p++) begin : choice
       localparam int FIRST_TAP = term_tap(t, p, 0);

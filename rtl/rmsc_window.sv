@@ -25,9 +25,12 @@ module rmsc_window (
   output logic         s4_valid,
   output logic         s4_sof,
   output logic         s4_eol,
-  output logic [1:0]   s4_tile_row,
-  output logic [1:0]   s4_tile_col,
   output logic [15:0]  s4_tile_onehot,
+  // The gradient's 96 terms each select their taps by the window's parity
+  // (tile row and column bit 0). One register pair per term keeps each
+  // select net local; a single pair drove about 2,000 selects across the
+  // block through three buffer levels (kit-update trial).
+  output logic [95:0][1:0] s4_parity_copy,
   output logic [489:0] s4_taps,
   output logic [48:0]  s4_flags
 );
@@ -273,17 +276,15 @@ module rmsc_window (
     if (!rst_n) begin
       s4_sof         <= 1'b0;
       s4_eol         <= 1'b0;
-      s4_tile_row    <= '0;
-      s4_tile_col    <= '0;
       s4_tile_onehot <= '0;
+      s4_parity_copy <= '0;
       s4_taps        <= '0;
       s4_flags       <= '0;
     end else begin
       s4_sof         <= s3_sof;
       s4_eol         <= s3_eol;
-      s4_tile_row    <= s3_tile_row;
-      s4_tile_col    <= s3_tile_col;
       s4_tile_onehot <= 16'd1 << {s3_tile_row, s3_tile_col};
+      s4_parity_copy <= {96{s3_tile_row[0], s3_tile_col[0]}};
       s4_taps        <= replaced_data;
       s4_flags       <= s3_flags;
     end

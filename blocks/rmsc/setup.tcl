@@ -34,6 +34,18 @@ set place_density 0.60
 set setup_margin 0
 set hold_margin 10
 set shift_ports {scan_en test_mode scan_in*}
+# Ports that only the shift constraints hold constant.
+set shift_held_ports {pix_rst_n ring_rst_n}
+set scan_enable_port scan_en
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The first routed run lost 18 ps of hold at FF from global route to
+# extraction (input ports into the first pixel register), and 51 pins ended
+# over the 320 ps slew limit after extraction, so global route repairs with
+# these margins (percent for slew and capacitance).
+set route_hold_margin 25
+set route_slew_margin 20
+set route_cap_margin 20
 
 # ROUTING
 set signal_layers M2-M7
