@@ -46,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts groute route finish views signoff-early check-floorplan
+.PHONY: synth floorplan place cts groute route eco finish views signoff-early check-floorplan
 
 synth:
 	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,$(RESULTS_DIR)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
@@ -66,8 +66,13 @@ groute: cts
 route: groute
 	$(call run_stage,route,$(RESULTS_DIR)/5_1_grt.odb $(SETUP) flow/route.tcl flow/picture.py,$(RESULTS_DIR)/5_route.odb,$(RUN_OPENROAD) flow/route.tcl)
 
-finish: route
-	$(call run_stage,finish,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(RUN_OPENROAD) flow/finish.tcl)
+# The last timing misses are mended on the routed database by threshold-voltage
+# swaps, which change no wire (flow/eco.tcl).
+eco: route
+	$(call run_stage,eco,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/eco.tcl $(BLOCK_DIR)/eco.tcl,$(RESULTS_DIR)/5_eco.odb,$(RUN_OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call run_stage,finish,$(RESULTS_DIR)/5_eco.odb $(SETUP) flow/finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(RUN_OPENROAD) flow/finish.tcl)
 
 # Each timing view is written in a session with its corner alone, since with
 # both loaded the fast view takes the slow clock-to-output.
@@ -138,12 +143,3 @@ reset-sim:
 
 scan-sim: finish
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v --chains $(RESULTS_DIR)/scan_chains.txt --work $(RESULTS_DIR)/scan_shift
-
-# ECO
-# Setup and hold repair on the routed database, timed on its extracted
-# parasitics. Only new and resized cells move, and only their nets are routed
-# again.
-.PHONY: eco
-
-eco: finish
-	$(call run_stage,eco,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SETUP) flow/eco.tcl $(BLOCK_DIR)/eco.tcl,$(RESULTS_DIR)/7_eco.odb,$(RUN_OPENROAD) flow/eco.tcl)

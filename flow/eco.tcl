@@ -1,124 +1,146 @@
 source [file dirname [info script]]/common.tcl
 
+# METAL-FREE TIMING ECO
+# The routed database is repaired by threshold-voltage swaps alone. The
+# kit's LVT, RVT and SLVT twins of a cell have the same outline and the same
+# pin shapes, so a swap changes no wire and the routing stays as it is: the
+# stage needs no router run and its parasitics are those of the routed
+# database. Setup misses take the faster twin, hold misses the slower one,
+# and a net over the slew limit gets a faster driver. What these swaps can't
+# mend is reported and left to the next stage's checks.
+
 set ::clock_tree_built 1
-load_stage 6_final.odb
+load_stage 5_route.odb
 source $::env(BLOCK_DIR)/eco.tcl
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-foreach corner $corners {
-  read_spef -corner $corner $results_dir/6_final.spef
-}
-
-proc report_corner_slack {label} {
-  foreach corner $::corners {
-    puts [format "eco %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
-      [worst_slack $corner max] [worst_slack $corner min]]
-  }
-}
-report_corner_slack before
-
-# CELL STATE
-# Master, location and signal nets of every instance, compared before and
-# after the repair to find the cells and nets it changed.
-proc cell_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      lappend nets [$net getName]
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $state
-}
-
-remove_fillers
-set before [cell_state]
-
-# TIMING REPAIR
-# Only sizing and buffering, so that no existing net loses its driver or
-# swaps its pins.
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-with_shift_ports_free {
-  repair_timing -hold -hold_margin $eco_hold_margin \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-}
-
-# LEGALISATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-set after [cell_state]
-set added 0
-set resized 0
-set moved 0
-set changed_nets [dict create]
-dict for {name state} $after {
-  lassign $state master location orient nets
-  if {![dict exists $before $name]} {
-    incr added
-  } else {
-    lassign [dict get $before $name] old_master old_location old_orient old_nets
-    if {$master ne $old_master} { incr resized }
-    if {$location ne $old_location || $orient ne $old_orient} { incr moved }
-    if {$master eq $old_master && $location eq $old_location && $orient eq $old_orient && $nets eq $old_nets} continue
-    foreach net $old_nets { dict set changed_nets $net 1 }
-  }
-  foreach net $nets { dict set changed_nets $net 1 }
-}
-set removed 0
-dict for {name state} $before {
-  if {[dict exists $after $name]} continue
-  incr removed
-  foreach net [lindex $state 3] { dict set changed_nets $net 1 }
-}
-puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed_nets] nets changed"
-
-# Wires of the changed nets are removed, so that the router connects them
-# from the new guides and does not keep stubs to pins that have gone.
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-# ROUTING
-global_route -end_incremental -congestion_report_file $reports_dir/7_eco_congestion.rpt
-detailed_route -output_drc $reports_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_stage 7_eco
-
-# EXTRACTION
+# Each corner reads the SPEF on its own annotation.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/7_eco.spef
+write_spef $results_dir/5_eco_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $results_dir/7_eco.spef
+  read_spef -corner $corner $results_dir/5_eco_route.spef
 }
-report_corner_slack after
-write_stage_report 7_eco [list router_violations $violations cells_added $added cells_resized $resized \
-  cells_moved $moved cells_removed $removed nets_rerouted [dict size $changed_nets]]
+
+proc slew_violations {} {
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  return [regexp -all {\(VIOLATED\)} $report]
+}
+
+proc report_eco {label} {
+  set line "eco $label:"
+  foreach corner $::corners {
+    append line [format " %s setup %.1f ps, hold %.1f ps;" $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  append line " [slew_violations] slew violations"
+  puts $line
+  return $line
+}
+set before [report_eco before]
+
+# SWAPS
+# Only combinational cells off the clock network are swapped; flip-flops,
+# clock gates and clock buffers keep their masters.
+proc twin {master vt} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name]} { return "" }
+  if {$name eq $master || [get_lib_cells -quiet */$name] eq ""} { return "" }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} { return "" }
+  }
+  return $name
+}
+
+proc swappable {cell} {
+  set inst [$::block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} { return 0 }
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+  if {[string match ICG* [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+proc swap {cell vt} {
+  set name [twin [get_property $cell ref_name] $vt]
+  if {$name eq "" || ![swappable $cell]} { return 0 }
+  replace_cell $cell [lindex [get_lib_cells */$name] 0]
+  return 1
+}
+
+proc vt_of {cell} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> vt
+  return $vt
+}
+
+proc worst_slack_to {endpoint corner side} {
+  set slack ""
+  foreach path [find_timing_paths -to [get_pins $endpoint] -scenes $corner -path_delay $side -group_path_count 1] {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} { set slack $value }
+  }
+  return $slack
+}
+
+# Cells on a path's data part, from its end back to its start.
+proc path_cells {path} {
+  set cells {}
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { lappend cells $cell }
+  }
+  return $cells
+}
+
+# SETUP
+# The resizer's own search, restricted to swaps, up to the margin.
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -verbose
+set after_setup [report_eco "after setup swaps"]
+
+# HOLD
+# Each hold miss at the fast corner slows its path's cells, from the
+# endpoint back, to the next slower twin, where the cell's own setup slack at
+# the slow corner keeps the guard; it stops once the path meets the margin.
+set fast [lindex $corners end]
+set slow [lindex $corners 0]
+set hold_swaps 0
+set hold_left 0
+foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  foreach cell [path_cells $path] {
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    if {[get_property $output slack_max] < $eco_hold_setup_guard} continue
+    set slower [dict get {SL R L R R ""} [vt_of $cell]]
+    if {$slower eq "" || ![swap $cell $slower]} continue
+    incr hold_swaps
+    set worst [worst_slack_to $endpoint $fast min]
+    if {$worst >= $eco_hold_margin} break
+  }
+  if {[worst_slack_to $endpoint $fast min] < 0} { incr hold_left }
+}
+set after_hold [report_eco "after hold swaps ($hold_swaps swaps, $hold_left endpoints still missing)"]
+
+# SLEW
+# The driver of each net over the limit takes its fastest twin.
+set slew_swaps 0
+tee -variable report -quiet {report_check_types -max_slew -violators}
+foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin]] }
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[swap [get_cells -of_objects $driver] SL]} { incr slew_swaps }
+  }
+}
+set after [report_eco "after slew swaps ($slew_swaps swaps)"]
+
+write_stage 5_eco
+write_stage_report 5_eco [list eco_before $before eco_after $after \
+  eco_hold_swaps $hold_swaps eco_hold_left $hold_left eco_slew_swaps $slew_swaps]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_eco.odb
 set block [ord::get_db_block]
 
 # DATABASE AND VIEWS
