@@ -77,9 +77,15 @@ proc vt_of {cell} {
   return $vt
 }
 
+# An endpoint is a register pin or an output port.
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  return [expr {$pin ne "" ? $pin : [get_ports $name]}]
+}
+
 proc worst_slack_to {endpoint corner side} {
   set slack ""
-  foreach path [find_timing_paths -to [get_pins $endpoint] -scenes $corner -path_delay $side -group_path_count 1] {
+  foreach path [find_timing_paths -to [endpoint_object $endpoint] -scenes $corner -path_delay $side -group_path_count 1] {
     set value [get_property $path slack]
     if {$slack eq "" || $value < $slack} { set slack $value }
   }
@@ -98,6 +104,11 @@ proc path_cells {path} {
   return $cells
 }
 
+# A swap marks its nets for the global router, which must be open for that.
+# The swapped cells' pins lie where they lay, so closing it again reroutes
+# nothing that the wires don't already cover.
+global_route -start_incremental
+
 # SETUP
 # The resizer's own search, restricted to swaps, up to the margin.
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -verbose
@@ -111,17 +122,29 @@ set fast [lindex $corners end]
 set slow [lindex $corners 0]
 set hold_swaps 0
 set hold_left 0
+# Paths go stale once a cell is swapped, so the endpoints are listed first
+# and each one's worst path is found again before and after every swap.
+proc worst_path_cells {endpoint corner} {
+  set names {}
+  foreach path [find_timing_paths -to [endpoint_object $endpoint] -scenes $corner -path_delay min -group_path_count 1] {
+    foreach cell [path_cells $path] { lappend names [get_full_name $cell] }
+  }
+  return $names
+}
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  foreach cell [path_cells $path] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint $endpoints {
+  foreach name [worst_path_cells $endpoint $fast] {
+    set cell [get_cells $name]
     set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
     if {[get_property $output slack_max] < $eco_hold_setup_guard} continue
     set slower [dict get {SL R L R R ""} [vt_of $cell]]
     if {$slower eq "" || ![swap $cell $slower]} continue
     incr hold_swaps
-    set worst [worst_slack_to $endpoint $fast min]
-    if {$worst >= $eco_hold_margin} break
+    if {[worst_slack_to $endpoint $fast min] >= $eco_hold_margin} break
   }
   if {[worst_slack_to $endpoint $fast min] < 0} { incr hold_left }
 }
@@ -141,6 +164,7 @@ foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
 }
 set after [report_eco "after slew swaps ($slew_swaps swaps)"]
 
+global_route -end_incremental
 write_stage 5_eco
 write_stage_report 5_eco [list eco_before $before eco_after $after \
   eco_hold_swaps $hold_swaps eco_hold_left $hold_left eco_slew_swaps $slew_swaps]

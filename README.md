@@ -52,10 +52,15 @@ The test that CI runs:
 It runs the bench with coverage and mutants, the flow through placement, the
 early sign-off of the placed database, and our floorplan check.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
-and `views` build the stages into build/rmsc/, each redone only when the
-content of its inputs changes. `make signoff` rebuilds everything and runs the
-full sign-off.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `groute` (global
+route and repair), `route` (detailed route and fill), `eco` (the metal-free
+timing ECO on the routed database), `finish` (extraction, GDS and views) and
+`views` build the stages into build/rmsc/, each redone only when the content
+of its inputs changes. `make signoff` builds every stage that is not up to
+date and runs the full sign-off, then our own checks (floorplan check, scan
+shift simulation, four-state reset simulation); `make signoff
+SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The design is flat, so
+sign-off timing is the flat timing.
 
 | folder | contents |
 |---|---|
