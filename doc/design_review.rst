@@ -68,7 +68,10 @@ Findings
      - The project keeps its own don't-use list. A trial ECO on the first
        routed database sets the frozen setup target, and SLVT is kept under
        20% for Vt headroom.
-     - Trial ECO timing run on the first routed database (runs/).
+     - Trial ECO timing run on the first routed database (runs/, trial for
+       the kit update): it cost 86 ps, behind the fanout of the stage-4
+       tile-position registers, which the stage-4 parity copies then
+       removed; the trial is repeated on each new routed database.
    * - R5
      - medium
      - With two-flop synchronous reset synchronisers the valid outputs fall

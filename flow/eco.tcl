@@ -104,9 +104,11 @@ proc path_cells {path} {
   return $cells
 }
 
-# A swap marks its nets for the global router, which must be open for that.
-# The swapped cells' pins lie where they lay, so closing it again reroutes
-# nothing that the wires don't already cover.
+# A swap marks its nets for the global router, which must be open in its
+# incremental mode for that (the resizer stops otherwise). It is never closed:
+# closing it removes the wires of every marked net, which left 21 nets open
+# in the first run of this stage. The swapped cells' pins lie where they lay,
+# so the wires stay valid as they are.
 global_route -start_incremental
 
 # SETUP
@@ -164,7 +166,6 @@ foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
 }
 set after [report_eco "after slew swaps ($slew_swaps swaps)"]
 
-global_route -end_incremental
 write_stage 5_eco
 write_stage_report 5_eco [list eco_before $before eco_after $after \
   eco_hold_swaps $hold_swaps eco_hold_left $hold_left eco_slew_swaps $slew_swaps]

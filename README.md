@@ -74,7 +74,9 @@ sign-off timing is the flat timing.
 | doc/ | specification, interface, verification plan, design review |
 | runs/ | run records, report excerpts and layout pictures |
 
-The RTL is frozen at commit 2d4a7fb (specification, RTL freeze).
+The RTL is frozen at commit 2d4a7fb (specification, RTL freeze). One change
+followed, with its reason from the kit-update trial: the stage-4 parity
+copies of commit 0b57ac4.
 
 ## Open items
 
