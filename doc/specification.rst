@@ -310,4 +310,7 @@ Changes after the freeze:
 The trial for the kit update on the first routed database (runs/, trial for
 the kit update) lost 86 ps of setup on the pixel clock at SS. The frozen
 design's setup target is therefore +86 ps at SS on ``pix_clk``; the other
-targets are those of the requirements.
+targets are those of the requirements. After the stage-4 parity copies the
+same trial on the new routed database cost 19.4 ps (+21.1 ps before the
+update, +1.7 ps after it, no failing endpoint); the target of +86 ps is kept
+and is not met.

@@ -19,6 +19,13 @@ route_c3            3        det. route n/a      n/a      n/a       0     0     
 final_c3            3        extracted  -25.1    -25.1    -8.0      0     0         7,900 (sign-off)
 signoff             3        sign-off   -25.1    -25.1    -7.2      0     0         7,900
 eco_c3              3        eco        stopped  n/a      n/a       n/a   962       n/a
+eco_vt_trial        3        eco        +13.5    0        -4.9      n/a   n/a       not recorded
+clean_c3            3        place      +67.2    0        -9.4      n/a   n/a       not recorded
+clean_c3            3        cts        +52.8    0        +9.8      n/a   n/a       not recorded
+clean_c3            3        global rte -1.8     -1.8     +10.0     0     n/a       not recorded
+clean_c3            3        det. route n/a      n/a      n/a       0     0         not recorded
+clean_c3            3        eco        +21.1    0        -5.4      0     0         not recorded
+clean_c3            3        sign-off   see clean_c3.rst
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -27,5 +34,10 @@ three channels. Records: first_synthesis.rst (cell counts and the channel
 count), place_c3.rst (placement at three channels), route_c3.rst (clock tree
 and routing at three channels), final_c3.rst (finish and extraction),
 signoff.rst (first sign-off run), trial_r4.rst (kit-update trial), eco_c3.rst
-(first timing ECO, stopped), logic_cts.rst (logic checks before routing). The three-channel runs use the RTL of commit
-2d4a7fb and the flow of commit 04a28d0.
+(first timing ECO, stopped), logic_cts.rst (logic checks before routing),
+eco_vt_trial.rst (the metal-free ECO stage tried on the first routed
+database), clean_c3.rst (the full run from a clean checkout with the parity
+copies, and its sign-off). The runs up to eco_c3 use the RTL of commit
+2d4a7fb and the flow of commit 04a28d0; eco_vt_trial uses that database with
+the flow of commit 6e6230d; clean_c3 uses the RTL of commit 0b57ac4 and the
+flow of commit 1758b51.

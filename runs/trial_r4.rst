@@ -45,3 +45,29 @@ the cause: copies of the stage-4 tile-position registers, one for each
 consuming unit and region, which the synthesis keeps apart, so that no select
 net crosses the block. That is an RTL change after the freeze, and this record
 is its reason.
+
+Second trial, after the parity copies
+-------------------------------------
+
+``make trial-r4`` on the finished database of clean_c3.rst (the RTL with the
+stage-4 parity copies, built from a clean checkout), with the same update::
+
+    TRIAL before setup_wns_slow_ps 21.1 failing_endpoints 0 slvt_share_pct 0.2
+    TRIAL swapped 72 banned instances
+    TRIAL after setup_wns_slow_ps 1.7 failing_endpoints 0 slvt_share_pct 0.2
+
+============================== ======== =========
+                               frozen   trial
+============================== ======== =========
+SS setup WNS, pix_clk (ps)     +21.1    +1.7
+failing endpoints              0        0
+banned instances               72       0
+SLVT share                     0.2%     0.2%
+============================== ======== =========
+
+The update now costs 19.4 ps, inside the design review's estimate of 30 to
+80 ps, and leaves no failing endpoint. The worst path after the update runs
+from the window's stage-4 taps into a strip line sum of the estimate
+(``u_estimate.strip_path[2].s5_line[0][12]``). The frozen target of +86 ps
+set from the first trial is not met (+21.1 ps); it stands as stated in the
+specification, and the miss is listed in the README.

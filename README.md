@@ -24,16 +24,16 @@ edge, the two weight macros in the east corners, and the logic between them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= +86 ps (frozen target, see the kit-update trial) | -25.1 ps in sign-off (one endpoint); -111.2 ps under the kit update | runs/signoff.rst, runs/trial_r4.rst |
-| ring clock, 120 ps uncertainty | WNS >= 0 | +1635 ps routed and extracted | runs/final_c3.rst |
-| hold at FF, 8 ps uncertainty | >= 0 | -7.2 ps in sign-off (input port to input register, 10 endpoints) | runs/signoff.rst |
+| pixel clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= +86 ps (frozen target, see the kit-update trial) | +21.1 ps routed and extracted; +1.7 ps under the kit update (no failing endpoint) | runs/clean_c3.rst, runs/trial_r4.rst |
+| ring clock, 120 ps uncertainty | WNS >= 0 | +1638 ps routed and extracted | runs/clean_c3.rst |
+| hold at FF, 8 ps uncertainty | >= 0 | -5.4 ps (8 endpoints between registers); shift mode -18.0 ps at the scan inputs | runs/clean_c3.rst |
 | throughput | 1000 pixels per kilocycle | 1000 | bench run `workload` |
 | latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles (margin 2) | bench run `workload` |
-| SLVT share | at most 28% | 0.3% routed | runs/final_c3.rst |
-| starting utilization | 52% | 52% (floorplan), 54.3% after placement | runs/place_c3.rst |
-| outline | 2:1 | 290.0 x 145.0 um die | runs/place_c3.rst |
+| SLVT share | at most 28% | 0.2% routed | runs/clean_c3.rst |
+| starting utilization | 52% | 52% (floorplan), 54.3% after placement, 55.4% routed | runs/clean_c3.rst |
+| outline | 2:1 | 290.0 x 145.0 um die | runs/clean_c3.rst |
 | static IR drop | at most 3% per rail | 1.12% (VSS) in sign-off at the workload's 107 mW, fed over the whole M9 pins; 11.8% in the flow's own estimate at SS and default activity | runs/signoff.rst, runs/final_c3.rst |
-| size | about 52,000 cells | 57,039 synthesized at `CNN_CHANNELS` = 3 | runs/first_synthesis.rst |
+| size | about 52,000 cells | 57,039 at first synthesis (`CNN_CHANNELS` = 3); 58,357 with the parity copies | runs/first_synthesis.rst, runs/clean_c3.rst |
 
 The block is **not signed off**. What is open is listed in signoff/pending and
 below.
@@ -80,23 +80,26 @@ copies of commit 0b57ac4.
 
 ## Open items
 
-- The first sign-off run (runs/signoff.rst) passes 25 checks and fails
-  slack (25 ps of setup at SS on one endpoint, hold misses of 3 to 25 ps at
-  ports and scan inputs) and electrical (51 slew violations). These stand in
-  signoff/pending, with record (no run recorded yet). The ECO stage that
-  repairs them on the routed database was written, and its first run was
-  stopped in the detailed router (runs/eco_c3.rst).
-- The kit-update trial costs 86 ps, so the frozen design must close at +86 ps
-  at SS; it misses that by 111 ps. The cause is the fanout of the stage-4
-  tile-position registers (runs/trial_r4.rst).
+- Hold. The full run from a clean checkout (runs/clean_c3.rst) misses hold by
+  5.4 ps at FF and 2.0 ps at TT on register-to-register paths (8 and 3
+  endpoints), and by 13 to 18 ps in the shift mode at the scan inputs. These
+  paths had their margin at global route and lost 15 to 20 ps to the
+  extracted wires; the metal-free ECO stage's swaps to slower twins cannot add
+  that much. The remedy is hold buffers with an incremental route on the
+  routed database. The rows stand in signoff/pending.
+- The kit-update trial cost 86 ps on the first routed database, from which
+  the frozen setup target of +86 ps at SS was set. The stage-4 parity copies
+  removed the cause; the trial on the new database costs 19.4 ps and leaves
+  +1.7 ps. The design stands at +21.1 ps, so the target as set is not met
+  (runs/trial_r4.rst).
 - The drop in sign-off is fed over the whole M9 pins; with real bump
-  positions as feed points it will be higher, and the flow's own estimate
-  reads 11.8%. Bump feed points are not yet given to sign-off.
-- That run was started on the routed database by hand, not by
-  `make signoff` from a clean checkout, and has no `--record` yet.
+  positions as feed points it will be higher. Bump feed points are not yet
+  given to sign-off.
 - Two mutants of the ring client's map-request condition survive: they only
-  delay a read response by one ring cycle, which the interface does not fix
-  (doc/verification.rst).
+  repeat a macro access and may delay a read response by one ring cycle,
+  which the interface does not fix (doc/verification.rst).
 - The locked limits give `cells = 104000`, twice the planned 52,000 cells of the
   requirements. The size check therefore allows up to 156,000 cells; the
-  design's own count is 57,039.
+  design's own count is 58,357.
+- Detailed routing takes over two hours and 25 GB at 8 threads; its first
+  pass leaves about 29,000 violations.
