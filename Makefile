@@ -69,7 +69,7 @@ route: groute
 # The last timing misses are mended on the routed database by threshold-voltage
 # swaps, which change no wire (flow/eco.tcl).
 eco: route
-	$(call run_stage,eco,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/eco.tcl $(BLOCK_DIR)/eco.tcl,$(RESULTS_DIR)/5_eco.odb,$(RUN_OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(RESULTS_DIR)/5_route.odb $(SETUP) flow/eco.tcl flow/eco_apply.tcl $(BLOCK_DIR)/eco.tcl,$(RESULTS_DIR)/5_eco.odb,$(RUN_OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call run_stage,finish,$(RESULTS_DIR)/5_eco.odb $(SETUP) flow/finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(RUN_OPENROAD) flow/finish.tcl)

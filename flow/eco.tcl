@@ -40,6 +40,12 @@ proc report_eco {label} {
 }
 set before [report_eco before]
 
+# Every instance's master before the repair, to list the swaps at the end.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # SWAPS
 # Only combinational cells off the clock network are swapped; flip-flops,
 # clock gates and clock buffers keep their masters.
@@ -166,6 +172,23 @@ foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
 }
 set after [report_eco "after slew swaps ($slew_swaps swaps)"]
 
-write_stage 5_eco
 write_stage_report 5_eco [list eco_before $before eco_after $after \
   eco_hold_swaps $hold_swaps eco_hold_left $hold_left eco_slew_swaps $slew_swaps]
+
+# THE ECO DATABASE
+# Extraction drops the detailed router's patches from the database in
+# memory (116,872 in the routed DEF, 171 after an extracted database had been
+# written), so this session's database is not written. The swaps are listed
+# and applied to a fresh copy of the routed database in a session of its own.
+set list [open $results_dir/5_eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $list "[$inst getName]\t$master"
+    incr count
+  }
+}
+close $list
+puts "eco: $count swaps listed"
+exec openroad -threads $::env(THREADS) -no_init -exit [file dirname [info script]]/eco_apply.tcl >@ stdout 2>@ stderr
