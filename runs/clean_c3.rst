@@ -61,5 +61,49 @@ wires, which the threshold-voltage swaps cannot make up.
 
 The first run of the ECO stage closed the global router's incremental mode
 after the swaps, which removed the detailed wires of every net on a swapped
-cell: sign-off then found 21 open nets and 8 wires missing from the GDS. The
-stage now leaves that mode open, and eco, finish and sign-off were run again.
+cell: sign-off then found 21 open nets. The stage now leaves that mode open,
+and eco, finish and sign-off were run again.
+
+That second sign-off run was stopped after its routing check failed with
+7,600 spacing markers on M2 to M6, and lvs found 8 database wires missing
+from the GDS (as in the first): the ECO session had written its database
+after extracting it, and extraction drops the detailed router's patches
+(116,872 in the routed DEF, 171 in the finished one). The stage now lists its
+swaps and applies them in a second session to a fresh copy of the routed
+database, whose DEF holds all 116,872 patches again. The timing figures
+above (+21.1 ps setup, -5.4 ps FF hold after the ECO) are those of that
+second run; eco, finish and sign-off were then run a third time at commit
+a78e357.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit a78e357, in the clone whose
+stages through route were up to date; eco, finish and the sign-off ran
+afresh. It took 34 minutes for the sign-off (8 jobs) and ended::
+
+    figures: bench_pixels_per_kilocycle=1000 bench_latency_margin_cycles=2 synth_cells=58346 die_area_um2=42358 core_area_um2=41420 cell_area_um2=8070.3 wire_length_um=4.9353e+05 power_mw=107.99 period_ns=1 setup_slack_ns=0.021096 hold_slack_ns=-0.017978 timed_endpoints=32349 exceptions=17 excepted_endpoints=2908 max_delays_ns=1
+    SIGNOFF OPEN rmsc (not signed off): 25 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Passed: placement, size, structure, grid, design, crossings, equiv,
+parasitics, electrical (no slew, capacitance or fanout miss), corners,
+bench, lvs, macros, coverage, constrained, exceptions, sdc, gatesim, power
+(108.0 mW, 84.3 of it the macros' stated power), ir (1.12%, 7.8 mV, fed over
+the 14 M9 pin shapes of each rail), routing, rtl, drc (90 of 450 windows;
+46,210 markers in 18 rules that stock blocks break too, not judged), mutants
+(survivors 3 and 33 in the ring client's map request) and goals. lock is not
+applicable in a clone outside the project folder, and record wrote
+runs/signoff.csv.
+
+Open, each under its row in signoff/pending:
+
+- slack: hold at FF -5.4 ps (8 endpoints) and at TT -2.0 ps (3), from CNN
+  ``stage_sof`` into an estimate register's scan input; shift mode -13.4,
+  -15.7 and -18.0 ps at SS, TT and FF, from ``scan_in[6]`` into the first flop
+  of its chain. Setup passes at every corner and mode: +21.1 ps at SS.
+- clocks: slew 60.5 ps at TT against 60 ps on 3 line-buffer register clock
+  pins, in both modes.
+
+After the sign-off, our own checks passed: the floorplan check on
+6_final.odb, the scan shift simulation (16 chains, the longest 455 flops)
+and the four-state reset simulation.

@@ -32,11 +32,13 @@ edge, the two weight macros in the east corners, and the logic between them.
 | SLVT share | at most 28% | 0.2% routed | runs/clean_c3.rst |
 | starting utilization | 52% | 52% (floorplan), 54.3% after placement, 55.4% routed | runs/clean_c3.rst |
 | outline | 2:1 | 290.0 x 145.0 um die | runs/clean_c3.rst |
-| static IR drop | at most 3% per rail | 1.12% (VSS) in sign-off at the workload's 107 mW, fed over the whole M9 pins; 11.8% in the flow's own estimate at SS and default activity | runs/signoff.rst, runs/final_c3.rst |
+| static IR drop | at most 3% per rail | 1.12% in sign-off at the workload's 108.0 mW, fed over the whole M9 pins; 5.3% in the flow's own estimate at SS and default activity | runs/clean_c3.rst |
 | size | about 52,000 cells | 57,039 at first synthesis (`CNN_CHANNELS` = 3); 58,357 with the parity copies | runs/first_synthesis.rst, runs/clean_c3.rst |
 
-The block is **not signed off**. What is open is listed in signoff/pending and
-below.
+The block is **not signed off**: the last `make signoff` ended SIGNOFF OPEN,
+with 25 checks passed and slack (hold only) and clocks (clock slew at TT)
+open, each under its row in signoff/pending (runs/clean_c3.rst). What is open
+is listed below.
 
 ## Using the repository
 
