@@ -437,4 +437,4 @@ power-up, but it is loaded before any use and reaches no output. The
 four-state reset simulation fails on it.
 
 ``scripts/reset_sim.sh`` passes in 12 s. ``scripts/scan_shift_sim.py`` passes
-on a final netlist of 16 chains, the longest of 441 flops, in 90 s.
+on a final netlist of 16 chains, the longest of 455 flops (runs/clean_c3.rst).
