@@ -16,8 +16,12 @@ proc access_nets {message} {
     lappend nets $name
   }
   foreach {-> inst pin} [regexp -all -inline {(?:for|Pin) (\S+)/([^/\s]+) (?:\(|does not have access point)} $message] {
-    set inst [$::block findInst [string map {\\[ [ \\] ]} $inst]]
-    if {$inst eq "NULL"} continue
+    # The database keeps the escaped bus brackets of the netlist's names, as
+    # the router prints them; the plain form is tried second.
+    set found [$::block findInst $inst]
+    if {$found eq "NULL"} { set found [$::block findInst [string map {\\[ [ \\] ]} $inst]] }
+    if {$found eq "NULL"} continue
+    set inst $found
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
   }
