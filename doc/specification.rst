@@ -330,7 +330,14 @@ characterised for 50 ps of slew at SS, so that the clock-pin slew stays
 under the 60 ps limit at TT. The macros' clock pins are taken off before the
 tree is built. Afterwards each pair of facing macros gets one buffer, fed
 from the tree net whose predicted arrival is nearest the registers' mean,
-so that the macros are clocked with the registers.
+so that the macros are clocked with the registers. Next to the line-buffer
+channels even the latest feed is early: in run clean_c5 banks 4 to 7 stayed
+44 to 65 ps ahead of the mean, and at sign-off the macros were clocked up to
+51 ps before the earliest register. A macro buffer that is still more than
+15 ps early therefore gets ``BUFx4`` delay buffers in front of it, one at a
+time, while each brings it nearer the mean (about 25 ps each at SS). On the
+placed database of clean_c5 five were added, and the macros' offsets from
+the mean went from -65 to +22 ps to -16 to +22 ps at the tree stage.
 
 The registers' arrivals spread mainly between clock-gate branches, since
 the tree feeds the gates at different depths, while inside a branch they

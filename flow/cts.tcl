@@ -196,6 +196,49 @@ foreach item $macro_buffers {
   }
 }
 
+# A feed can only be as late as the leaf nets near the macros, and next to
+# the line-buffer channels those leaves are early: in run clean_c5 banks 4 to 7
+# stayed 44 to 65 ps ahead of the mean on the latest feed, and the macros
+# were clocked 51 ps before the earliest register at sign-off. A buffer that
+# is still early gets delay buffers in front of it, one at a time, for as
+# long as each one brings its macros closer to the mean.
+set delay_master [[ord::get_db] findMaster $macro_delay_buffer]
+set delay_index 0
+foreach item $macro_buffers {
+  lassign $item buffer members target source x y
+  set offset [expr {[arrival_ps [lindex $members 0]] - $target}]
+  set input [$buffer findITerm A]
+  for {set added 0} {$offset < -$macro_clock_tolerance_ps && $added < $macro_delay_buffers_max} {incr added} {
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master clkbuf_macro_delay_$delay_index]
+    set net [odb::dbNet_create $block clknet_macro_delay_$delay_index]
+    incr delay_index
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set delayed [expr {[arrival_ps [lindex $members 0]] - $target}]
+    if {abs($delayed) >= abs($offset)} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $delayed
+  }
+}
+if {$delay_index} {
+  puts "macro clock: $delay_index delay buffers ahead of the macro clock buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set offsets {}
 foreach item $macro_buffers {
   lassign $item buffer members target

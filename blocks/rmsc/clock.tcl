@@ -30,6 +30,10 @@ set macro_cluster_distance 25.0
 set macro_buffer_delay_ps 30.0
 set macro_wire_ps_per_um2 0.0016
 set macro_clock_tolerance_ps 15.0
+# Delay buffers ahead of a macro clock buffer that no feed brings to the
+# register mean. In front of a BUFx12, a BUFx4 adds about 25 ps at SS.
+set macro_delay_buffer BUFx4_ASAP7_75t_L
+set macro_delay_buffers_max 6
 
 # TIMING REPAIR AFTER THE TREE
 # Global-route parasitics read about 70 ps worse than the placement estimate
