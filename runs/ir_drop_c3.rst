@@ -109,3 +109,29 @@ Not checked
 - ``VSS`` was not rerun in our sessions.
 - The parent grid's own drop up to the M9 straps is not part of either
   figure.
+
+Checked again on clean_c5
+-------------------------
+
+Two more sessions of our own ran on the signed-off database of clean_c5,
+set up as above with the slow corner alone, on ``VDD``, with the flow's
+power (151 mW, OpenSTA's default activity):
+
+===================================================== ========
+case                                                  VDD drop
+===================================================== ========
+flow's database, the flow's layer resistances         23.0 mV
+as above, the tech layers set to sign-off's values    23.0 mV
+sign-off's own layout database (its ``final.odb``)    23.0 mV
+``-source_type`` BUMPS, STRAPS or FULL                23.0 mV
+===================================================== ========
+
+The flow's session already holds sign-off's sheet and cut resistances
+(1.268 ohm a square on M1 to 0.401 on M7, 17.2 ohm a cut on V1 to V3),
+except M8 and M9 (0.336 and 0.356 against 0.401) and V9, which carries no
+current here. Sign-off's layout database gives the same drop as the flow's.
+The difference therefore lies in the power that each puts on the grid and
+in how each sets up its sources, not in the database or the resistances.
+The finish stage reads 31.2 mV with both corners loaded, 8.2 mV above these
+sessions; loading both corners raised the drop in the first table too, and
+why was not analysed. The cause of the gap to sign-off is still open.
