@@ -87,12 +87,25 @@ two passes left 521 and 252, and the third stopped with DRT-1231::
     [ERROR DRT-1231] Pin u_cnn.s8_negated_activations\[18\]$_SDFF_PN0_/D does not have access point
 
 The stage's retry, which removes the wires of the nets that the error names
-and routes again, could not act, because the Tcl error carries only the
-message code and the stage read the pins from it. The stage now keeps the
-router's printed output and reads the pins from that, with the escaped
-brackets of the timer's names undone; the pattern was tried on the line
-above, and the retry itself has not run yet. A second route was started by
-``make signoff`` and stopped when the session ended. There is therefore no
-ECO database, and the finish, the timing of each corner and mode after the
-ECO (``make eco-kit-timing``), our own ECO checks, the views and the
-sign-off of ``rmsc_eco`` have not run.
+and routes again, could not act at first: the Tcl error carries only the
+message code, and the stage then looked the instance up by a name with its
+escaped brackets undone, which the database does not hold. The stage now
+keeps the router's printed output and looks the instance up by the name as
+printed.
+
+The second route (commit 6b54070) stopped with DRT-1231 on the same pin in
+the same pass (1,103 and 252 violations after the first two passes),
+removed the wires of that pin's net (``_010514_``) and routed again. That
+route left 1,355 violations after its first pass and 252 after its second,
+and the next 62 passes did not change the count: 34 metal-spacing markers on
+M1, 185 on M2, and 33 end-of-line, short and recheck markers on M2 and M3.
+It then stopped with ODB-0269 when it wrote its violation report, whose path
+the stage had put inside braces, so that neither the report nor the
+database was kept (8,534 s, peak 27.1 GB). The markers' places and nets are
+therefore not known, and their cause was not found. The stage now writes
+the report, gives violations that the router's own passes leave a second
+round in which the nets that the report names lose their wires and are
+routed again, and keeps an unclean database for analysis while failing.
+There is still no ECO database, and the finish, the timing of each corner
+and mode after the ECO (``make eco-kit-timing``), our own ECO checks, the
+views and the sign-off of ``rmsc_eco`` have not run.
