@@ -18,7 +18,11 @@ foreach {name value} [list CLOCK_DB $database CLOCK_SPEF $spef CLOCK_REPORT $out
   if {$value eq ""} { fail "$name is not set" }
 }
 if {$corner ni {SS TT FF}} { fail "CLOCK_CORNER must be SS, TT or FF, not '$corner'" }
-foreach file [list $database $spef $sdc] {
+# CLOCK_SPEF=estimate times an unrouted database (tree stage or global
+# route) on the placement estimate, with the flow's clock wires on M5; that
+# mode is a probe for comparing trees, not a report of record.
+set estimate [expr {$spef eq "estimate"}]
+foreach file [concat $database [expr {$estimate ? {} : [list $spef]}] $sdc] {
   if {![file readable $file]} { fail "$file can't be read" }
 }
 
@@ -62,30 +66,42 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
 # The SPEF is read again after the constraints, since their arrival search
 # keeps the nets' reduced models.
 read_db $database
-read_spef $spef
+if {$estimate} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 tee -variable messages -quiet [list read_sdc $sdc]
 puts $messages
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $messages]} { fail "$sdc does not read cleanly" }
-read_spef $spef
+if {$estimate} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 # Every driver on the clock network that has a load must be annotated.
-tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "report_parasitic_annotation can't be read"
-}
-set bare {}
-foreach line [split $annotation "\n"] {
-  set name [string map {\\ {}} [string trim $line]]
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || ![sta::is_clock $pin]} continue
-  # The tree's dummy loads (clkload*) drive nothing.
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net in {"" NULL} || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
-  lappend bare $name
-}
-if {[llength $bare]} {
-  fail "[llength $bare] clock-network drivers have no parasitics from $spef, first [lrange $bare 0 4]"
+if {!$estimate} {
+  tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "report_parasitic_annotation can't be read"
+  }
+  set bare {}
+  foreach line [split $annotation "\n"] {
+    set name [string map {\\ {}} [string trim $line]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![sta::is_clock $pin]} continue
+    # The tree's dummy loads (clkload*) drive nothing.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
+    lappend bare $name
+  }
+  if {[llength $bare]} {
+    fail "[llength $bare] clock-network drivers have no parasitics from $spef, first [lrange $bare 0 4]"
+  }
 }
 
 # SINKS
