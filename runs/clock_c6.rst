@@ -28,10 +28,19 @@ stage           time      SS setup  FF hold   overf. notes
 =============== ========= ========= ========= ====== ==================================================
 clock tree      1,129 s   +51.9     +9.9             2,037 + 19 hold buffers, 5 macro delay buffers
 global route    513 s     +3.3      +1.9      0      240 slew buffers, 204 hold buffers, 105 resized
+detailed route  6,720 s   +44.8     +5.8      0      0 violations after 5 passes, peak 26.6 GB
+ECO, extracted            -1.5      -3.5             before the ECO; SS hold +7.4 ps
+ECO, after                +25.8     +5.2             VT swaps, hold buffers, 2 slew buffers (33 edits)
 =============== ========= ========= ========= ====== ==================================================
 
-In clean_c5 the same stages read +51.9 and +9.9 ps (tree) and +1.3 and
-+2.4 ps (global route, 242 and 198 buffers).
+In clean_c5 the same stages read +51.9 and +9.9 ps (tree), +1.3 and +2.4 ps
+(global route, 242 and 198 buffers), +44.7 and +0.1 ps (detailed route,
+eight passes, 8,498 s) and +10.5 and -0.6 ps before its ECO, +27.0 and
++5.2 ps after it. The router's passes left 26,455, 4,742, 3,581, 107 and 0
+violations (clean_c5: 26,580, 4,902, 3,697, 95, 4, 3, 3, 0). On the
+extracted wires, setup at SS before the ECO stage is 12 ps worse than in
+clean_c5: the later macro clocks take time from the paths that start at the
+macros. The ECO stage's threshold-voltage swaps gave it back to +25.9 ps.
 
 Macro clocks at the tree stage
 ------------------------------
@@ -68,3 +77,25 @@ skew with the macros         128.3        83.8         95
 The estimate reads later arrivals than the extraction: on clean_c5 the
 finished database read registers at 299.5 to 364.3 ps and macros at 248.6
 to 328.7 ps.
+
+Clock report on the routed database
+-----------------------------------
+
+``scripts/clock_report.sh`` on the detailed-route database with the ECO
+stage's extraction of it (``5_route.odb``, ``5_eco_route.spef``), before the
+ECO stage's edits, against the specification's targets:
+
+=================================== ============== ============== ============== ===============
+figure (ps), target                 SS             TT             FF             clean_c5 final
+                                                                                 SS / TT / FF
+=================================== ============== ============== ============== ===============
+``pix_clk`` registers               300.2-361.6    226.5-276.3    186.0-236.4
+``pix_clk`` macros                  291.3-326.4    224.8-265.2    185.7-232.2
+register skew (85, 65, 60)          61.3           49.9           50.4           64.7/50.7/45.2
+skew with the macros (95, 70, 60)   70.3           51.5           50.7           115.7/86.3/72.3
+latest register (390, 300, 255)     361.6          276.3          236.4          364.3/277.3/231.7
+clock-pin slew at TT (54)                          41.5
+=================================== ============== ============== ============== ===============
+
+Every target is met at every corner, ``ring_clk``'s too. The macros now lie
+within the registers' span, 9 ps below the earliest register at SS at most.
