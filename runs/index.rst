@@ -49,6 +49,12 @@ clean_c5            3        det. route +44.7    0        +0.1      0     0     
 clean_c5            3        eco        +27.0    0        +5.2      n/a   n/a       not recorded
 clean_c5            3        finished   +25.0    0        +3.7      0     0         8,210
 clean_c5            3        sign-off   +25.0    0        +3.7      n/a   0         8,197 (sign-off)
+clean_c5 kit ECO    3        kit eco    +15.5    0        +5.1      n/a   n/a       not recorded
+clean_c5 kit ECO    3        kit route  stopped  n/a      n/a       n/a   252       n/a
+clock_c6            3        cts        +51.9    0        +9.9      n/a   n/a       8,170
+clock_c6            3        global rte +3.3     0        +1.9      0     n/a       8,210
+clock_c6            3        det. route +44.8    0        +5.8      0     0         8,210
+clock_c6            3        eco        +25.8    0        +5.2      n/a   n/a       not recorded
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -75,3 +81,12 @@ from the stage reports' utilization over the fixed core of 41,420 um2. The
 clean_c5 ECO row gives the flow's timing on the extracted database after the
 stage's edits, before their route. Its sign-off row, SIGNOFF PASS, reads
 +24.95 ps setup at SS and +3.68 ps hold at FF in both modes.
+
+The clean_c5 kit ECO rows give the kit-update ECO on the signed-off clean_c5
+database (doc/eco.rst): the ECO session's slack under the raised
+capacitance, timed before its route, and its detailed route, which twice
+stopped with 252 violations left (flow of commits 43fc9b7 and 6b54070).
+clock_c6.rst records the run with the macro clock delay buffers of the tree
+stage (flow of commit 19e340a), which took synthesis, floorplan and
+placement over from clean_c5 unchanged; its ECO row, like clean_c5's, is
+timed on the extracted database after the stage's edits.
