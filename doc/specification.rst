@@ -336,8 +336,9 @@ channels even the latest feed is early: in run clean_c5 banks 4 to 7 stayed
 51 ps before the earliest register. A macro buffer that is still more than
 15 ps early therefore gets ``BUFx4`` delay buffers in front of it, one at a
 time, while each brings it nearer the mean (about 25 ps each at SS). On the
-placed database of clean_c5 five were added, and the macros' offsets from
-the mean went from -65 to +22 ps to -16 to +22 ps at the tree stage.
+placed database of clean_c5 five were added (run clock_c6), and the macros'
+offsets from the mean went from -65 to +22 ps to -16 to +22 ps at the tree
+stage.
 
 The registers' arrivals spread mainly between clock-gate branches, since
 the tree feeds the gates at different depths, while inside a branch they

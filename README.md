@@ -24,12 +24,16 @@ edge, the two weight macros in the east corners, and the logic between them.
 
 The frozen database `rmsc` is **signed off**: `make signoff
 SIGNOFF_FLAGS=--record` in the project's own checkout (run clean_c5, commit
-42d9d81) ended SIGNOFF PASS with 28 checks passed and `lock` judged. The
-kit-update ECO `rmsc_eco` is **not signed off**: its detailed route stopped
-with DRT-1231 (a pin without access point) after 81 minutes, so it has no
-database yet, so the block as a whole is not released, and
-release 1.0 has not been made. Our own clock report misses its skew target
-with the macros (open items).
+42d9d81) ended SIGNOFF PASS with 28 checks passed and `lock` judged. Our own
+clock report missed its skew target with the macros on that database. The
+flow at this commit adds delay buffers ahead of early macro clock buffers in
+the tree stage; its run clock_c6 meets every clock target on the routed
+database and had reached its ECO stage when this commit was made, so the
+flow at this commit is **not yet signed off**. The kit-update ECO `rmsc_eco`
+is **not signed off**: its detailed route on the clean_c5 database twice
+ended with 252 violations that the router's passes left unchanged, so it has
+no database yet. The block as a whole is not released, and release 1.0 has
+not been made (open items).
 
 ## Targets and results
 
@@ -54,7 +58,7 @@ the changed nets were routed again, so they are not signed off.
 | static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.4 mW, fed over the M9 pins | |
 | planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | |
 | cells kept in place by the ECO | at least 85% | | 0 frozen cells moved or removed; 19 added, 77 resized in place, 8 threshold-voltage swaps |
-| clock tree (specification, Clock tree) | own targets | registers met at SS and TT; skew with the macros 115.7 ps at SS (95), 86.3 ps at TT (70) and 72.3 ps at FF (60) | |
+| clock tree (specification, Clock tree) | own targets | registers met at SS and TT; skew with the macros 115.7 ps at SS (95), 86.3 ps at TT (70) and 72.3 ps at FF (60); run clock_c6 (flow of this commit, routed database before its ECO stage): every target met, skew with the macros 70.3, 51.5 and 50.7 ps | |
 
 ## Using the repository
 
@@ -117,29 +121,40 @@ copies of commit 0b57ac4.
 ## Open items
 
 - The kit-update ECO on the clean_c5 database: the ECO session, its
-  placement and its global route ran (doc/eco.rst). Its detailed route
-  stopped at its fourth pass with DRT-1231 on a flip-flop's data pin, and
-  the stage's retry could not read the pin from the error; the retry now
-  reads the router's output and has not run yet. The finish, timing, our own
-  ECO checks, the sign-off and the views of `rmsc_eco` have not run. `make signoff` runs all of them
-  after the frozen level. Release 1.0 waits for SIGNOFF PASS on both levels.
+  placement and its global route ran (doc/eco.rst). Its detailed route of
+  the 314 changed nets stopped with DRT-1231 on a flip-flop's data pin; the
+  stage's retry (that net's wire removed, route again) then ran and left 252
+  violations (metal spacing on M1 and M2, 219 of them) that 62 further
+  passes did not change, and a path error lost its report and database. The
+  markers' places are not known and their cause was not found. The stage now
+  writes the report, gives such violations a second round with the named
+  nets' wires removed, and keeps an unclean database for analysis. The
+  finish, timing, our own ECO checks, the sign-off and the views of
+  `rmsc_eco` have not run. Release 1.0 waits for SIGNOFF PASS on both
+  levels.
 - The frozen setup target of +25 ps at SS is missed by 0.05 ps (+24.95 ps in
-  sign-off). The ECO session on this database reached +15.5 ps after the
-  update, so the ECO itself is not blocked by it.
-- The clock report misses the skew target with the macros: the earliest
-  macro clock arrives 51 ps before the earliest register at SS (115.7 ps of
-  skew with the macros against 95, 86.3 against 70 at TT, 72.3 against 60
-  at FF). The macro clock
-  buffers are fed from tree nets chosen by predicted arrival, and the tree
-  of clean_c4 and clean_c5 put them 65 ps early. Sign-off's clock checks
-  pass.
+  sign-off of clean_c5). The ECO session on that database reached +15.5 ps
+  after the update, so the ECO itself is not blocked by it. In clock_c6 the
+  later macro clocks cost 12 ps of SS setup on the extracted wires before
+  the ECO stage, whose swaps brought it to +25.8 ps; its finished figure is
+  not known yet.
+- The clock report of clean_c5 misses the skew target with the macros: the
+  earliest macro clock arrives 51 ps before the earliest register at SS
+  (115.7 ps of skew with the macros against 95, 86.3 against 70 at TT, 72.3
+  against 60 at FF). The tree stage now puts delay buffers ahead of macro
+  clock buffers that no feed brings to the register mean (specification,
+  Clock tree); run clock_c6 meets every target on its routed database
+  (runs/clock_c6.rst). Its finish, sign-off and kit-update ECO have not run.
 - The flow's own static drop estimate (31 to 33 mV) and sign-off's (8.0 mV)
   differ by more than power, activity and voltage explain
-  (runs/ir_drop_c3.rst); the cause was not found.
-- Detailed routing takes 2 to 2.4 hours and 26.5 GB at 8 threads, and every
-  ECO route walks the whole die again (1.5 hours for 40 nets in clean_c5). A
-  global-route capacity adjustment on M2 and M3, whose end-of-line markers
-  dominate the router's first pass, is the next change to try; it needs a
-  full run.
+  (runs/ir_drop_c3.rst). Sign-off's layer resistances and its own layout
+  database give the flow's session the same drop, so the gap lies in the
+  power and the source set-up; its cause was not found.
+- Detailed routing takes 1.9 to 2.4 hours and 26.5 GB at 8 threads (6,720 s
+  and five passes in clock_c6), and every ECO route walks the whole die
+  again in its first two passes (1.5 hours for 40 nets in clean_c5, about
+  70 minutes for 314 nets in the kit-update ECO). A global-route capacity
+  adjustment on M2 and M3, whose end-of-line markers dominate the router's
+  first pass, is the next change to try; it needs a full run.
 - The interface lists known limitations of the RTL found by reading it
   (doc/interface.rst, Known limitations); none is changed after the freeze.
