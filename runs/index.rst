@@ -55,6 +55,13 @@ clock_c6            3        cts        +51.9    0        +9.9      n/a   n/a   
 clock_c6            3        global rte +3.3     0        +1.9      0     n/a       8,210
 clock_c6            3        det. route +44.8    0        +5.8      0     0         8,210
 clock_c6            3        eco        +25.8    0        +5.2      n/a   n/a       not recorded
+clean_c6            3        place      +5.3     0        -9.4      n/a   n/a       7,670
+clean_c6            3        cts        +51.9    0        +9.9      n/a   n/a       8,170
+clean_c6            3        global rte +3.3     0        +1.9      0     n/a       8,210
+clean_c6            3        det. route +44.8    0        +5.8      0     0         8,210
+clean_c6            3        eco        +25.8    0        +5.2      n/a   n/a       not recorded
+clean_c6            3        finished   +28.3    0        +5.2      0     0         8,210
+clean_c6            3        sign-off   +28.3    0        +5.2      n/a   0         8,199 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -90,3 +97,11 @@ clock_c6.rst records the run with the macro clock delay buffers of the tree
 stage (flow of commit 19e340a), which took synthesis, floorplan and
 placement over from clean_c5 unchanged; its ECO row, like clean_c5's, is
 timed on the extracted database after the stage's edits.
+
+clean_c6.rst records the same flow (commit e1241b0) built from an empty
+build folder on another machine and signed off with ``make signoff
+SIGNOFF_FLAGS=--record``: every stage repeated clock_c6's figures, and
+sign-off ended SIGNOFF PASS with +28.3 ps setup at SS and +5.18 ps hold at
+FF. Its clock report misses the skew with the macros (103.2 ps at SS
+against 95), since the ECO stage's slew buffer on a far macro feed clocked
+two line-buffer banks 61 ps earlier.
