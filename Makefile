@@ -212,7 +212,8 @@ eco-kit-stages:
 	$(call run_stage,kit_extract,$(FROZEN_DIR)/6_final.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_extract.tcl,$(RESULTS_DIR)/kit_frozen.spef,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_extract.tcl)
 	$(call run_stage,kit_eco,$(FROZEN_DIR)/6_final.odb $(RESULTS_DIR)/kit_frozen.spef $(KIT_FILES) $(SETUP) $(BLOCK_DIR)/clock.tcl eco/kit_eco.tcl,$(RESULTS_DIR)/5_kit_eco.odb,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_eco.tcl)
 	$(call run_stage,kit_route,$(RESULTS_DIR)/5_kit_eco.odb $(SETUP) eco/kit_route.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(ROUTE_LOCK) $(RUN_OPENROAD) eco/kit_route.tcl)
-	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
+	$(call run_stage,kit_fix,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_shift.tcl eco/kit_fix.tcl,$(RESULTS_DIR)/kit_fix_swaps.txt,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_fix.tcl)
+	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 
 # Worst slack for each corner and mode, before the ECO (frozen database,
 # raised extraction) and after it, each in a session of its own.

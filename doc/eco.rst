@@ -24,13 +24,22 @@ which it only reads:
   flip-flop for its LVT twin), then repairs slew and capacitance, setup at
   SS (threshold voltage and size in place first, buffers only after), hold
   in the functional mode and hold in the shift mode, all on the raised
-  parasitics. New and grown cells are legalised with every other cell
-  locked, and the nets whose pins or cells changed lose their wires and get
-  new guides from an incremental global route.
+  parasitics. The slew repair uses no hold cell (HB*) as a repeater, and a
+  pin that it leaves over the limit on a net that kept its frozen pins gets
+  a buffer halfway along its wire. New and grown cells are legalised with
+  every other cell locked, and the nets whose pins or cells changed lose
+  their wires and get new guides from an incremental global route.
 - ``kit_route`` routes those nets in detail, keeping every other wire, and
   places the fill.
-- ``kit_finish`` writes the database, DEF, netlist, LEF and GDS, and
-  extracts the result with the raised rules.
+- ``kit_fix`` extracts the routed ECO with the raised rules, times it, and
+  mends what is left by threshold-voltage swaps alone (setup at SS, then the
+  drivers of pins over a slew limit), which change no wire. It lists the
+  swaps and fails if hold is then missed in either mode. The session times
+  the nets that it changes with their pins' load alone, so this is the first
+  timing of the ECO on its own wires.
+- ``kit_finish`` makes those swaps on the routed database, writes the
+  database, DEF, netlist, LEF and GDS, and extracts the result with the
+  raised rules.
 
 ``make eco-kit-timing`` times the frozen database (raised extraction) and
 the ECO database at SS, TT and FF in both modes, one corner and mode per
@@ -106,6 +115,75 @@ therefore not known, and their cause was not found. The stage now writes
 the report, gives violations that the router's own passes leave a second
 round in which the nets that the report names lose their wires and are
 routed again, and keeps an unclean database for analysis while failing.
-There is still no ECO database, and the finish, the timing of each corner
-and mode after the ECO (``make eco-kit-timing``), our own ECO checks, the
-views and the sign-off of ``rmsc_eco`` have not run.
+The clean_c5 database was not taken further: the frozen design was rebuilt
+as run clean_c6 (below), and the ECO went on from that.
+
+Changes on the clean_c6 database
+--------------------------------
+
+The ECO ran on the signed-off database of run clean_c6 (commit e1241b0,
+SIGNOFF PASS at +28.3 ps SS setup). The frozen database held the same 74
+banned instances, all AOI and OAI gates at drive 1, and no SLVT flip-flop.
+
+First attempt (flow of commit e1241b0). The session went as on clean_c5
+(-0.1 ps of SS setup under the raised capacitance, +15.7 ps after sizing),
+and the detailed route of the 309 changed nets ended clean this time:
+1,123, 254, 234, 2, 1, 1 and 0 violations over seven passes, 2,468 s, peak
+27.0 GB, with no DRT-1231. The finished ECO then read -15.3 ps of SS setup
+and one pin over the slew limit, and its sign-off ended SIGNOFF FAIL with 27
+checks passed and ``slack`` and ``electrical`` failed: setup -15.26 ps at SS
+on the path from ``u_pix_reset.stable_n`` to the enable of
+``u_cnn.u_word_low_gate``, and 324.6 to 328.1 ps of slew at the scan-enable
+pin of ``u_gradient.u_s5_gate`` against 320 in every corner and mode.
+``frozen`` (ports, pins, pin order, outline) and the goals passed (0.003% of
+the frozen cells moved). Two causes were found in the session's log and the
+paths:
+
+- The slew repair took the hold cell HB1xp67 as its repeater (12 of its 14
+  buffers). Two of them lie on the failing path and took 195 ps there once
+  their wires were extracted; the session timed their new nets with their
+  pins' load alone and saw +15.7 ps.
+- The scan-enable pin sits at the far end of an unchanged 43-pin net that
+  the raised capacitance took from 310.8 to 328.1 ps at FF. The repair left it, and
+  its SLVT driver alone gained only 3 ps.
+
+Second attempt (this flow). The slew repair no longer uses hold cells, a
+pin that it leaves over the limit on an unchanged net gets a buffer halfway
+along its wire, and the new ``kit_fix`` stage times the routed ECO on its
+own extraction and may swap flavours before the finish.
+
+============================================ =====================================
+change                                       count
+============================================ =====================================
+banned gates to their xp5 twin, in place     74 (52 OAI21, 18 AOI21, 4 AOI211)
+flip-flops sized up for setup                4 (SDFHx1 to SDFHx2)
+threshold-voltage swaps for setup            8
+buffers for slew and capacitance             14 BUFx2 in 10 nets, 1 BUFx4 halfway
+hold buffers                                 0 (no hold miss in either mode)
+frozen cells moved                           2 (grown flip-flops, 0.054 um each)
+frozen cells removed                         0
+new or grown cells legalised                 19
+nets with changed pins or cells              288 (273 wires removed, the rest new)
+swaps after the route (``kit_fix``)          0
+============================================ =====================================
+
+Worst slack in ps, from the stage logs, both corners loaded: the session
+on the frozen wires with the raised extraction (changed nets without
+wires), then the routed ECO on its own extraction.
+
+====================================== ========= ======= ======== ========
+step                                   SS setup  SS hold FF setup FF hold
+====================================== ========= ======= ======== ========
+frozen database, raised capacitance    -0.1      +13.2   +377.5   +6.2
+after slew and capacitance repair      -0.1      +13.2   +377.5   +6.2
+after setup sizing                     +15.7     +13.2   +377.5   +6.2
+shift mode, after its hold repair      +205.6    +13.2   +517.9   +6.2
+routed ECO, extracted (``kit_fix``)    +15.2     +13.1   +377.2   +6.0
+====================================== ========= ======= ======== ========
+
+The raised capacitance costs the frozen design 28.4 ps of SS setup (+28.3
+ps in sign-off to -0.1 ps), against the specification's frozen setup target
+of +25 ps. Three slew or capacitance misses that the session still counted
+lay on nets that it had changed and timed without wires; the routed ECO has
+none. The route of the 311 nets took 1,869 s at a peak of 26.4 GB, over the
+same seven-pass pattern (1,203, 257, 241, 2, 1, 1, 0).

@@ -340,6 +340,17 @@ placed database of clean_c5 five were added (run clock_c6), and the macros'
 offsets from the mean went from -65 to +22 ps to -16 to +22 ps at the tree
 stage.
 
+A feed is chosen by its estimated arrival, wire delay included, and so may
+lie far from its macros. In run clean_c6 the buffer of line-buffer banks 0
+and 1 hung on a driver about 280 um away. The routed wire broke the slew
+limit at its input, the ECO stage's slew buffer on that wire clocked the two
+banks 61 ps earlier, and the finished database missed the skew target with
+the macros at every corner (103.2, 74.5 and 65.1 ps) while meeting every
+other clock target. Long feeds therefore need repeaters at the tree stage,
+so that the offsets and delay buffers are judged on buffered wires; that
+change has been tried at the tree stage only (runs/, tree trial with
+repeated macro feeds) and is not part of this flow.
+
 The registers' arrivals spread mainly between clock-gate branches, since
 the tree feeds the gates at different depths, while inside a branch they
 lie within about 21 ps (runs/, clock tree of the clean-checkout run). The

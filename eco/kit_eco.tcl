@@ -136,10 +136,57 @@ report_eco "after clock buffer swaps ([llength $clock_swaps])"
 # Margins in percent of the Liberty limits.
 set kit_slew_margin 10
 set kit_cap_margin 10
+# The hold cells (HB*) are no repeaters: on the clean_c6 database the repair
+# put two HB1xp67 on a clock-gate enable, whose new wires the session times
+# with their pins' load alone, and the extracted path then took 195 ps in
+# them and missed setup at SS by 15 ps. They are barred for this repair and
+# free again for hold.
 if {[slew_violations] > 0} {
+  set hold_cells [get_lib_cells */HB*]
+  set_dont_use $hold_cells
   repair_design -slew_margin $kit_slew_margin -cap_margin $kit_cap_margin
+  unset_dont_use $hold_cells
   report_eco "after design repair"
 }
+
+# A data pin that the repair leaves over the limit gets a buffer halfway
+# along the wire from its driver, as in the frozen flow's ECO stage. The
+# repair times the nets it changes without wires, and on the clean_c6
+# database it left a clock gate's scan-enable pin at 328 ps against 320, at
+# the far end of a 43-pin net. Clock pins keep the swaps above. Only nets
+# that keep their frozen pins, and so their extraction, are judged here.
+set kit_slew_buffer BUFx4_ASAP7_75t_L
+set slew_buffer_master [$db findMaster $kit_slew_buffer]
+set slew_buffers 0
+tee -variable report -quiet {report_check_types -max_slew -violators}
+foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {$pin eq ""} { error "eco: the slew report names $name, which the timer cannot find" }
+  if {[get_property $pin direction] ne "input"} continue
+  set load [sta::sta_to_db_pin $pin]
+  if {$load eq "" || $load eq "NULL"} { error "eco: pin $name has no database terminal" }
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  # A net that the repair changed has lost its extraction, and its slew here
+  # is not the routed one: the routed ECO is judged again after its route.
+  if {![dict exists $frozen_pins [$net getName]] || [dict get $frozen_pins [$net getName]] ne [net_pins $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  lassign [$load getAvgXY] -> load_x load_y
+  set buffer [odb::dbInst_create $block $slew_buffer_master kit_slewbuf_$slew_buffers]
+  set buffered [odb::dbNet_create $block kit_slewnet_$slew_buffers]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: slew buffer [$buffer getName] for $name on [$net getName]"
+  incr slew_buffers
+}
+report_eco "after slew buffers ($slew_buffers)"
 
 # SETUP
 # Cells are sized in place first (threshold voltage, then drive), and only

@@ -9,6 +9,25 @@ set_dont_use $dont_use_cells
 read_constraints $timing_constraints
 set block [ord::get_db_block]
 
+# POST-ROUTE SWAPS
+# The threshold-voltage swaps that eco/kit_fix.tcl chose on the extracted
+# routed ECO; each twin has the same outline and pins, so the wires stay.
+set file [open $results_dir/kit_fix_swaps.txt]
+set swapped 0
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  lassign [split $line "\t"] name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "finish: swap list names $name, which the database lacks" }
+  if {[[$inst getMaster] getName] ne $from} { error "finish: $name is [[$inst getMaster] getName], not $from" }
+  set master [[ord::get_db] findMaster $to]
+  if {$master eq "NULL"} { error "finish: no master $to" }
+  $inst swapMaster $master
+  incr swapped
+}
+close $file
+puts "finish: $swapped threshold-voltage swaps made"
+
 # DATABASE AND VIEWS
 # Written before extraction, which drops the router's patches.
 write_stage 6_final
