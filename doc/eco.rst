@@ -187,3 +187,59 @@ of +25 ps. Three slew or capacitance misses that the session still counted
 lay on nets that it had changed and timed without wires; the routed ECO has
 none. The route of the 311 nets took 1,869 s at a peak of 26.4 GB, over the
 same seven-pass pattern (1,203, 257, 241, 2, 1, 1, 0).
+
+``make eco-kit-timing`` timed the frozen database on the raised extraction
+(before) and the ECO database on its own extraction (after), one corner and
+mode per session, in ps:
+
+===== ====== ================== ================= ===========
+mode  corner setup before/after hold before/after slew misses
+===== ====== ================== ================= ===========
+func  SS     -0.1 / +15.2       +13.2 / +13.1     3 / 0
+func  TT     +259.4 / +258.9    +10.4 / +10.2     1 / 0
+func  FF     +377.5 / +377.2    +6.2 / +6.0       1 / 0
+shift SS     +203.0 / +209.1    +13.2 / +13.1     3 / 0
+shift TT     +406.1 / +410.0    +10.4 / +10.2     1 / 0
+shift FF     +520.2 / +517.9    +6.2 / +6.0       1 / 0
+===== ====== ================== ================= ===========
+
+No capacitance miss before or after; the worst register clock-pin slew at
+TT is 39.0 ps before and after (limit 60).
+
+Sign-off of the ECO
+-------------------
+
+The finished ECO database is pictured in runs/rmsc_eco_final.png.
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` (signoff 1.6d, 8 jobs) on this
+ECO database, in the project's own checkout, ended::
+
+    figures: bench_pixels_per_kilocycle=1000 bench_latency_margin_cycles=2 synth_cells=58346 die_area_um2=42358 core_area_um2=41420 cell_area_um2=8196.7 wire_length_um=5.5495e+05 power_mw=109.89 period_ns=1 setup_slack_ns=0.015242 hold_slack_ns=0.005972 timed_endpoints=32349 exceptions=17 excepted_endpoints=2908 max_delays_ns=1 moved_cells_pct=0.0030272 eco_cells_changed=103 eco_nets_rerouted=561
+    SIGNOFF PASS rmsc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's setup and hold equal the ``kit_fix`` and ``eco-kit-timing``
+figures above to 0.1 ps in every corner and mode (SS setup +15.24 ps, FF
+hold +5.97 ps). ``frozen`` found no change to ports, pins, pin order or
+outline; sign-off counts 15 cells added, 86 resized (the 78 of the table
+and the 8 flavour swaps), 2 moved and none removed, and 561 nets whose
+wires differ from the frozen database, against the 288 whose pins changed:
+the router also moved wires of neighbouring nets. No pin is over a slew or
+capacitance limit (worst slew 287.7 ps at SS), static drop reads 1.14% at
+109.9 mW, and the drc deck passed on 90 of the 450 windows with 40,545
+markers in rules that stock blocks break too not judged.
+
+Our own checks on the ECO database: ``make check-eco`` passed (no banned
+cell in the netlist, 65,978 of 65,980 standard cells at their frozen place,
+every macro in its frozen place and orientation, SLVT 0.35%), and the scan
+shift simulation passed (16 chains, longest 454). The clock report
+(``make clock-report-eco``) misses the skew with the macros as the frozen
+database does (104.9, 75.9 and 67.6 ps at SS, TT and FF against 95, 70 and
+60), with every other clock target met. The ECO made no edit on the clock
+tree; the raised capacitance made its arrivals at SS up to 7.5 ps later
+(registers 306.4 to 371.2 ps against 300.2 to 363.7 ps frozen).
+
+``make views-eco`` wrote the ECO's hand-off views into
+build/rmsc_eco/views/ (GDS, LEF, netlist, Liberty and SPEF for SS, TT and
+FF, each corner in a session of its own, the SDC of each mode and the scan
+chains). They are not committed, and they were listed, not read back into a
+parent.

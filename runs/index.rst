@@ -62,6 +62,13 @@ clean_c6            3        det. route +44.8    0        +5.8      0     0     
 clean_c6            3        eco        +25.8    0        +5.2      n/a   n/a       not recorded
 clean_c6            3        finished   +28.3    0        +5.2      0     0         8,210
 clean_c6            3        sign-off   +28.3    0        +5.2      n/a   0         8,199 (sign-off)
+clean_c6 kit ECO 1  3        kit eco    +15.7    0        +6.2      n/a   n/a       not recorded
+clean_c6 kit ECO 1  3        kit route  n/a      n/a      n/a       n/a   0         n/a
+clean_c6 kit ECO 1  3        sign-off   -15.3    -15.3    +6.0      n/a   0         8,196 (sign-off)
+clean_c6 kit ECO 2  3        kit eco    +15.7    0        +6.2      n/a   n/a       not recorded
+clean_c6 kit ECO 2  3        kit route  n/a      n/a      n/a       n/a   0         n/a
+clean_c6 kit ECO 2  3        kit fix    +15.2    0        +6.0      n/a   0         not recorded
+clean_c6 kit ECO 2  3        sign-off   +15.2    0        +6.0      n/a   0         8,197 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -105,3 +112,10 @@ sign-off ended SIGNOFF PASS with +28.3 ps setup at SS and +5.18 ps hold at
 FF. Its clock report misses the skew with the macros (103.2 ps at SS
 against 95), since the ECO stage's slew buffer on a far macro feed clocked
 two line-buffer banks 61 ps earlier.
+
+The clean_c6 kit ECO rows give the kit-update ECO on the signed-off clean_c6
+database (doc/eco.rst). The first attempt (ECO scripts of commit e1241b0)
+routed clean and ended SIGNOFF FAIL on setup at SS and one slew miss; the
+second (commit 32c9560) ended SIGNOFF PASS. Their kit eco rows are timed in
+the ECO session before the route, with the changed nets unwired; the kit fix
+row is the routed ECO on its own extraction.

@@ -22,43 +22,41 @@ The picture shows the finished block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
-The frozen database `rmsc` is **signed off**: `make signoff
-SIGNOFF_FLAGS=--record` in the project's own checkout (run clean_c5, commit
-42d9d81) ended SIGNOFF PASS with 28 checks passed and `lock` judged. Our own
-clock report missed its skew target with the macros on that database. The
-flow at this commit adds delay buffers ahead of early macro clock buffers in
-the tree stage; its run clock_c6 meets every clock target on the routed
-database and had reached its ECO stage when this commit was made, so the
-flow at this commit is **not yet signed off**. The kit-update ECO `rmsc_eco`
-is **not signed off**: its detailed route on the clean_c5 database twice
-ended with 252 violations that the router's passes left unchanged, so it has
-no database yet. The block as a whole is not released, and release 1.0 has
-not been made (open items).
+Both databases are **signed off** by the command, and release 1.0 has
+**not** been made. The frozen database `rmsc` (run clean_c6: `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in the project's own
+checkout at commit e1241b0) ended SIGNOFF PASS with 28 checks passed and
+`lock` judged. The kit-update ECO `rmsc_eco` on it (ECO scripts of commit
+32c9560, `make signoff-eco SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS with
+29 checks passed. Our own floorplan check, scan shift simulation, four-state
+reset simulation and ECO checks pass; our own clock report misses its skew
+target with the macros on both databases (open items), so the release,
+which needs every own check to pass, waits.
 
 ## Targets and results
 
-Figures of `rmsc` come from the sign-off of run clean_c5 (commit 42d9d81,
-runs/clean_c5.rst). Figures of `rmsc_eco` come from the ECO session of the
-same run on the clean_c5 database (commit 43fc9b7, doc/eco.rst), timed before
-the changed nets were routed again, so they are not signed off.
+Figures of `rmsc` come from the sign-off of run clean_c6 (commit e1241b0,
+runs/clean_c6.rst), those of `rmsc_eco` from the sign-off of the ECO on that
+database (commit 32c9560, doc/eco.rst), unless the row names another source.
 
-| target | limit | `rmsc` (sign-off, clean_c5) | `rmsc_eco` (ECO session, clean_c5) |
+| target | limit | `rmsc` (sign-off, clean_c6) | `rmsc_eco` (sign-off, ECO on clean_c6) |
 |---|---|---|---|
-| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +24.95 ps | +15.5 ps (from -1.2 ps under the raised capacitance) |
-| frozen setup target at SS (specification) | +25 ps | +24.95 ps, missed by 0.05 ps | |
-| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,620 ps (flow, finished) | |
-| hold, every corner and mode, 8 ps uncertainty | >= 0 | +3.7 ps at FF, +8.8 ps at TT, +10.0 ps at SS, both modes | +5.1 ps at FF in both modes |
-| clock-pin slew at TT | 60 ps | 35.3 ps | not timed at TT in the session |
-| slew, capacitance, fanout | Liberty limits | no miss | 3 slew or capacitance misses left in the session |
-| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | same function |
-| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | same function |
-| SLVT share | at most 28% | 0.3% of 71,246 cells | |
-| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline |
-| starting utilization | 52% | 54.4% after placement, 55.7% routed | |
-| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.4 mW, fed over the M9 pins | |
-| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | |
-| cells kept in place by the ECO | at least 85% | | 0 frozen cells moved or removed; 19 added, 77 resized in place, 8 threshold-voltage swaps |
-| clock tree (specification, Clock tree) | own targets | registers met at SS and TT; skew with the macros 115.7 ps at SS (95), 86.3 ps at TT (70) and 72.3 ps at FF (60); run clock_c6 (flow of this commit, routed database before its ECO stage): every target met, skew with the macros 70.3, 51.5 and 50.7 ps | |
+| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +28.3 ps | +15.2 ps (from -0.1 ps under the raised capacitance) |
+| frozen setup target at SS (specification) | +25 ps | +28.3 ps, met | |
+| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,617 ps (flow, finished) |
+| hold, every corner and mode, 8 ps uncertainty | >= 0 | +5.2 ps at FF, +8.6 ps at TT, +11.2 ps at SS, both modes | +6.0 ps at FF, +10.2 ps at TT, +13.1 ps at SS, both modes |
+| clock-pin slew at TT | 60 ps | 38.9 ps (own clock report) | 39.0 ps (own clock report) |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.8 ps of 320) | no miss (worst slew 287.7 ps of 320) |
+| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 |
+| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
+| SLVT share | at most 28% | 0.3% of 71,268 cells | 0.35% of 65,995 standard cells (own ECO check) |
+| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) |
+| starting utilization | 52% | 54.4% after placement, 55.7% routed | 55.7% |
+| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.4 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW |
+| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function |
+| cells kept in place by the ECO | at least 85% | | 65,978 of 65,980 (100.0%); 15 added, 86 resized or swapped in place, 2 moved, 0 removed |
+| banned cells after the ECO | none | | none (own ECO check) |
+| clock tree (specification, Clock tree) | own targets | every target met but the skew with the macros: 103.2, 74.5 and 65.1 ps at SS, TT and FF against 95, 70 and 60 | the same miss: 104.9, 75.9 and 67.6 ps |
 
 ## Using the repository
 
@@ -120,41 +118,37 @@ copies of commit 0b57ac4.
 
 ## Open items
 
-- The kit-update ECO on the clean_c5 database: the ECO session, its
-  placement and its global route ran (doc/eco.rst). Its detailed route of
-  the 314 changed nets stopped with DRT-1231 on a flip-flop's data pin; the
-  stage's retry (that net's wire removed, route again) then ran and left 252
-  violations (metal spacing on M1 and M2, 219 of them) that 62 further
-  passes did not change, and a path error lost its report and database. The
-  markers' places are not known and their cause was not found. The stage now
-  writes the report, gives such violations a second round with the named
-  nets' wires removed, and keeps an unclean database for analysis. The
-  finish, timing, our own ECO checks, the sign-off and the views of
-  `rmsc_eco` have not run. Release 1.0 waits for SIGNOFF PASS on both
-  levels.
-- The frozen setup target of +25 ps at SS is missed by 0.05 ps (+24.95 ps in
-  sign-off of clean_c5). The ECO session on that database reached +15.5 ps
-  after the update, so the ECO itself is not blocked by it. In clock_c6 the
-  later macro clocks cost 12 ps of SS setup on the extracted wires before
-  the ECO stage, whose swaps brought it to +25.8 ps; its finished figure is
-  not known yet.
-- The clock report of clean_c5 misses the skew target with the macros: the
-  earliest macro clock arrives 51 ps before the earliest register at SS
-  (115.7 ps of skew with the macros against 95, 86.3 against 70 at TT, 72.3
-  against 60 at FF). The tree stage now puts delay buffers ahead of macro
-  clock buffers that no feed brings to the register mean (specification,
-  Clock tree); run clock_c6 meets every target on its routed database
-  (runs/clock_c6.rst). Its finish, sign-off and kit-update ECO have not run.
+- Our clock report misses the skew target with the macros on both
+  databases (103.2 ps at SS against 95 on `rmsc`). The tree stage hung the
+  clock buffer of line-buffer banks 0 and 1 on a tree net about 280 um
+  away; the routed wire broke the slew limit, and the ECO stage's slew
+  buffer on it clocked the two banks 61 ps early (runs/clean_c6.rst). A
+  tree stage that puts repeaters on long macro feeds was tried up to global
+  route, where the macros lie inside the registers' span on the estimate
+  (runs/feed_trial.rst, branch `macro-feed-distance`); it needs its full
+  run, its sign-off and the kit-update ECO on it. Release 1.0 waits for it.
+- `make signoff` of this state ran in two parts: the frozen level at commit
+  e1241b0, then, after the ECO scripts were changed (commit 32c9560), the
+  ECO level through the same make targets (`signoff-eco`, `eco-kit-timing`,
+  `scan-sim-eco`, `clock-report-eco`, `views-eco`). One uninterrupted
+  `make signoff` from a clean checkout is still to be run.
+- The kit-update ECO's route on the clean_c5 database twice left 252
+  violations that the router's passes did not change (doc/eco.rst); on the
+  clean_c6 database the same stage routed clean in seven passes, so the
+  cause was not found.
+- The ECO session times the nets that it changes with their pins' load
+  alone; its +15.7 ps of SS setup became +15.2 ps on the routed ECO, and
+  -15.3 ps in the first attempt, whose repeaters were hold cells. The
+  `kit_fix` stage now times the routed ECO before its finish, but it can
+  only swap flavours.
 - The flow's own static drop estimate (31 to 33 mV) and sign-off's (8.0 mV)
   differ by more than power, activity and voltage explain
   (runs/ir_drop_c3.rst). Sign-off's layer resistances and its own layout
   database give the flow's session the same drop, so the gap lies in the
   power and the source set-up; its cause was not found.
-- Detailed routing takes 1.9 to 2.4 hours and 26.5 GB at 8 threads (6,720 s
-  and five passes in clock_c6), and every ECO route walks the whole die
-  again in its first two passes (1.5 hours for 40 nets in clean_c5, about
-  70 minutes for 314 nets in the kit-update ECO). A global-route capacity
-  adjustment on M2 and M3, whose end-of-line markers dominate the router's
-  first pass, is the next change to try; it needs a full run.
+- Detailed routing takes 51 minutes and 26.5 GB at 8 threads on the machine
+  of run clean_c6 (1.9 hours on the one before), and every ECO route walks
+  the whole die again in its first pass (40 minutes for 66 nets in the
+  frozen flow's ECO stage, 31 minutes for 311 nets in the kit-update ECO).
 - The interface lists known limitations of the RTL found by reading it
   (doc/interface.rst, Known limitations); none is changed after the freeze.
