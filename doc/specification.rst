@@ -460,6 +460,11 @@ nets, sizing) are given 5 ps on top. The frozen design's setup target is
 therefore +25 ps at SS on ``pix_clk``, from 19.4 ps rounded up plus 5 ps.
 The other targets are those of the requirements.
 
+On the signed-off database of run clean_c6 (+28.3 ps) the update cost 28.4
+ps, more than the trial's 19.4, and the ECO's sizing and swaps took it back
+to +15.2 ps at sign-off (doc/eco.rst). The target still left the ECO room,
+but it was set from a smaller cost than the one measured since.
+
 The first trial, on the routed database before the stage-4 parity copies,
 had cost 86 ps, and the target was first set at +86 ps from it. The parity
 copies removed the cause of that cost (46 failing endpoints behind the
