@@ -9,10 +9,11 @@ to the east. The function is given in the Lowan-RMSC specification and what
 is seen at the ports in the Lowan-RMSC interface, and we refer to both by
 section.
 
-Each figure names the run that made it. Most come from run clean_c3, the
-full build from a clean checkout and its sign-off, and from the LEF of its
-finished database. That run ended SIGNOFF OPEN, and the block is not signed
-off yet (see Open items).
+Each figure names the run that made it. The pin places come from the LEF of
+run clean_c3; the outline, the pin spans and the grid are fixed, and the pins
+of later runs were not compared with it pin by pin. The clock, drop and power
+figures come from run clean_c6, the build from a clean checkout whose
+frozen database and kit-update ECO both ended SIGNOFF PASS.
 
 Outline
 -------
@@ -153,21 +154,23 @@ report of its run. ``make clock-report``, which ``make signoff`` also runs,
 writes that report to ``build/rmsc/clock_report/clock_SS.txt``,
 ``clock_TT.txt`` and ``clock_FF.txt``. It times the extracted database one
 corner a session with the functional constraints, and gives the propagated
-arrival at the clock pins. Run clean_c3's figures, in ps:
+arrival at the clock pins. Run clean_c6's figures, in ps:
 
 ================================= ============== ============== ==============
-figure (run clean_c3)             SS             TT             FF
+figure (run clean_c6)             SS             TT             FF
 ================================= ============== ============== ==============
-``pix_clk`` registers, mean       327.1          250.4          209.0
-``pix_clk`` registers, range      297.2 to 375.4 228.9 to 290.6 189.9 to 245.4
-``pix_clk`` macro clock pins,     301.7          238.1          202.7
+``pix_clk`` registers, mean       333.5          252.1          208.0
+``pix_clk`` registers, range      300.2 to 363.7 226.3 to 277.5 185.8 to 236.0
+``pix_clk`` macro clock pins,     296.8          228.6          190.6
 mean
-``ring_clk`` registers, mean      242.6          181.8          148.8
-``ring_clk`` registers, range     227.5 to 258.9 170.5 to 190.7 139.2 to 154.6
+``ring_clk`` registers, mean      248.2          186.5          152.8
+``ring_clk`` registers, range     240.8 to 255.6 179.2 to 192.1 143.0 to 158.5
 ================================= ============== ============== ==============
 
-The clock settings have since moved to smaller leaf clusters
-(``blocks/rmsc/clock.tcl``), and the next run will have different figures.
+The ECO database's own report reads a register mean of 340.8 ps at SS, since
+the raised wire capacitance slows the tree too. Two line-buffer banks are
+clocked about 40 ps before the earliest register (the clock report's skew
+target with the macros is missed; Lowan-RMSC specification, Clock tree).
 The parent's tree is balanced against the mean register arrival, not against
 the clock pin, because the port budgets count from that mean (see Port
 budgets). The timing models also carry the tree's insertion as minimum and
@@ -231,7 +234,7 @@ nearest that mean as a reference pin (``at_mean_arrival`` of the sign-off
 command's SDC library), and the written constraints name that register's
 clock pin directly. For the parent, an input delay of 400 ps means that the
 data must be at the pin no later than 400 ps after the edge reaches the
-block's registers on their mean. In run clean_c3 that mean is 327.1 ps after
+block's registers on their mean. In run clean_c6 that mean is 333.5 ps after
 the clock pin at SS. Sign-off's clocks check keeps the registers on port
 paths close to the mean at each corner.
 
@@ -321,17 +324,17 @@ and must be held within the parent's share. Sign-off measures the block's
 part at TT and 0.70 V on the bench workload's power.
 
 ======= =========================================== ===============================
-rail    block's share                               sign-off, run clean_c3
+rail    block's share                               sign-off, run clean_c6
 ======= =========================================== ===============================
-``VDD`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.75 mV (1.11%)
-``VSS`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.83 mV (1.12%)
+``VDD`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.96 mV (1.14%)
+``VSS`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.99 mV (1.14%)
 ======= =========================================== ===============================
 
 A parent that feeds the straps only at points, such as bumps or vias at
 their ends, adds the drop along 143 um of M9 to the block's figure.
 
-Sign-off puts 108.0 mW on the grid in run clean_c3, 84.3 mW of it in the
-macros. The fakeram macros have typical-only abstract views, and each is
+Sign-off puts 109.4 mW on the grid in run clean_c6 (109.9 mW on the ECO
+database, with the same drop), 84.3 mW of it in the macros. The fakeram macros have typical-only abstract views, and each is
 counted at its Liberty power plus a stated figure: 5 mW for each of the eight
 ``fakeram_256x128``, 6 mW for each of the two ``fakeram7_64x256`` and 1 mW for
 the ``fakeram7_128x64``, 53 mW in all. The macro power, and with it the drop,
@@ -492,18 +495,15 @@ the timing models change.
 Open items
 ----------
 
-Run clean_c3 ended SIGNOFF OPEN. What failed stands in ``signoff/pending``
-and affects the views of that database:
-
-- hold in the functional mode, -5.4 ps at FF on 8 endpoints and -2.0 ps at TT
-  on 3, all between registers inside the block
-- hold in the shift mode, -13.4, -15.7 and -18.0 ps at SS, TT and FF, from
-  the scan inputs (first ``scan_in[6]``) into the first flop of the chain
-- clock-pin slew at TT, 60.5 ps against 60 ps on 3 line-buffer registers
+Run clean_c6 ended SIGNOFF PASS for both databases, and ``signoff/pending``
+is empty. The block is not released yet: our own clock report misses its
+skew target with the macros (103.2 ps at SS against 95 on the frozen
+database), with two line-buffer banks clocked early. Sign-off's timing of
+the block, its port budgets and its timing models all include that early
+clock.
 
 At the parent's sign-off the block counts as a hardened level, and the
-block's sign-off must read PASS on the same GDS and RTL. A block result of SIGNOFF
-OPEN, as in run clean_c3, leaves the parent open as well.
+block's sign-off must read PASS on the same GDS and RTL.
 
 What is not checked
 -------------------
