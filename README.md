@@ -85,7 +85,8 @@ a Liberty timing model and SPEF for SS, TT and FF (each corner in a session of
 its own), the SDC of each mode and the scan chains.
 
 `make eco-kit` builds the kit-update ECO into build/rmsc_eco/ from the frozen
-database (doc/eco.rst), `make eco-kit-timing` times both databases in every
+database in the stages `kit_extract`, `kit_eco`, `kit_route`, `kit_fix` and
+`kit_finish` (doc/eco.rst), `make eco-kit-timing` times both databases in every
 corner and mode, `make check-eco` runs our own ECO checks and `make
 views-eco` writes the ECO's views.
 
