@@ -34,7 +34,10 @@ which it only reads:
 - ``kit_fix`` extracts the routed ECO with the raised rules, times it, and
   mends what is left by threshold-voltage swaps alone (setup at SS, then the
   drivers of pins over a slew limit), which change no wire. It lists the
-  swaps and fails if hold is then missed in either mode. The session times
+  swaps and fails if hold is then missed at SS or FF in either mode (seen
+  to fail once, in a scratch copy whose bound was raised to +1,000 ps, on
+  the clean_c6 ECO: exit 1, all four corner and mode pairs named; TT is
+  judged by ``make eco-kit-timing`` and sign-off). The session times
   the nets that it changes with their pins' load alone, so this is the first
   timing of the ECO on its own wires.
 - ``kit_finish`` makes those swaps on the routed database, writes the
