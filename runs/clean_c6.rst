@@ -65,7 +65,12 @@ FF hold +5.2, SS hold +11.2). No pin is over a slew, capacitance or fanout
 limit at any corner; the worst slew is 312.8 ps against 320 at SS. Static
 drop reads 1.14% (7.96 mV on ``VDD``, 7.99 mV on ``VSS``) at 109.4 mW, fed
 over the 14 M9 pin shapes of each rail; the flow's own estimate reads 31.3
-and 32.7 mV. The drc deck ran on 90 of the 450 windows, and 40,540 markers
+and 32.7 mV. The two differ in where the worst point lies as well as in
+size: sign-off's is at the phase-detect macro's pin, (91.6, 11.9) um, on
+109.4 mW at TT; the flow's is on the M1 rails of standard cells at (165.4,
+5.1) um, near the south edge, on 155 mW at SS and 0.63 V, with an average
+drop of only 5.0 mV (build/rmsc/reports/6_final_drop_VDD.csv). The flow's
+figure is thus a local peak; its cause was not looked into further. The drc deck ran on 90 of the 450 windows, and 40,540 markers
 in 14 rules that stock blocks break too were not judged. ``record`` wrote 15
 figures to runs/signoff.csv. The five checks that were not applicable have
 the reasons given in clean_c3.rst; ``lock`` was judged and passed.
