@@ -90,12 +90,88 @@ proc pin_xy {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# LONG FEEDS
+# A feed far from its macro buffer came near the mean on the estimate, but
+# its unbuffered wire did not keep the estimate once routed: in run clean_c6
+# the buffer of line-buffer banks 0 and 1 hung on a driver 280 um away, its
+# input broke the slew limit, and the ECO stage's slew buffer on that wire
+# clocked the two banks 61 ps earlier. A feed longer than the repeater
+# spacing therefore gets repeaters (the tree's buffer) along an L from its
+# driver, first along the driver's row, then up or down to the macro buffer,
+# and the prediction counts each span as a buffer and a short wire. A trial
+# that took only feeds within 60 um found none for six of the eight banks.
+proc feed_repeaters {length} {
+  return [expr {max(0, int(ceil($length / $::macro_feed_repeater_spacing)) - 1)}]
+}
+
 proc predicted_ps {driver x y} {
   lassign [pin_xy $driver] driver_x driver_y
   set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
   set arrival [arrival_ps $driver]
   if {$arrival eq ""} { return "" }
-  return [expr {$arrival + $::macro_buffer_delay_ps + $::macro_wire_ps_per_um2 * $distance ** 2}]
+  set spans [expr {[feed_repeaters $distance] + 1}]
+  set span [expr {$distance / $spans}]
+  return [expr {$arrival + $spans * ($::macro_buffer_delay_ps + $::macro_wire_ps_per_um2 * $span ** 2)}]
+}
+
+# Connects a macro buffer to a feed, through repeaters where the feed is
+# long; a chain that the buffer had before is removed first.
+proc connect_feed {buffer feed x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_macro_feed_* [[$driver getInst] getName]]} break
+    set repeater [$driver getInst]
+    set upstream [[$repeater findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  lassign [pin_xy [$feed getFirstOutput]] feed_x feed_y
+  set run_x [expr {abs($x - $feed_x)}]
+  set length [expr {$run_x + abs($y - $feed_y)}]
+  set count [feed_repeaters $length]
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set net_in $feed
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    if {$along <= $run_x} {
+      set rx [expr {$feed_x + ($x > $feed_x ? $along : -$along)}]
+      set ry $feed_y
+    } else {
+      set rx $x
+      set ry [expr {$feed_y + ($y > $feed_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set name clkbuf_macro_feed_$::feed_repeater_index
+    set repeater [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block clknet_macro_feed_$::feed_repeater_index]
+    incr ::feed_repeater_index
+    $out setSigType CLOCK
+    [$repeater findITerm A] connect $net_in
+    [$repeater findITerm Y] connect $out
+    $repeater setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    set net_in $out
+  }
+  $input connect $net_in
+  return $count
+}
+set feed_repeater_index 0
+
+# The tree net that feeds a macro buffer, through its repeaters and delay
+# buffers.
+proc feed_of {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_macro_\[fd\]e* [[$driver getInst] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 proc best_feed {candidates x y target} {
@@ -165,12 +241,12 @@ foreach cluster $clusters {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach pin $members { $pin connect $net }
   set dbu [$block getDbUnitsPerMicron]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
+  connect_feed $buffer $feed $x $y
   lappend macro_buffers [list $buffer $members $target $source $x $y]
   incr index
 }
@@ -184,14 +260,11 @@ foreach item $macro_buffers {
   lassign $item buffer members target source x y
   set offset [expr {[arrival_ps [lindex $members 0]] - $target}]
   if {abs($offset) <= $macro_clock_tolerance_ps} continue
-  set input [$buffer findITerm A]
-  set first_feed [$input getNet]
-  $input disconnect
-  $input connect [best_feed [dict get $candidates $source] $x $y [expr {$target - $offset}]]
+  set first_feed [feed_of $buffer]
+  connect_feed $buffer [best_feed [dict get $candidates $source] $x $y [expr {$target - $offset}]] $x $y
   estimate_parasitics -placement
   if {abs([arrival_ps [lindex $members 0]] - $target) > abs($offset)} {
-    $input disconnect
-    $input connect $first_feed
+    connect_feed $buffer $first_feed $x $y
     estimate_parasitics -placement
   }
 }
@@ -233,11 +306,9 @@ foreach item $macro_buffers {
     set offset $delayed
   }
 }
-if {$delay_index} {
-  puts "macro clock: $delay_index delay buffers ahead of the macro clock buffers"
-  detailed_placement
-  estimate_parasitics -placement
-}
+puts "macro clock: $delay_index delay buffers and $feed_repeater_index feed repeaters ahead of the macro clock buffers"
+detailed_placement
+estimate_parasitics -placement
 
 set offsets {}
 foreach item $macro_buffers {
@@ -246,7 +317,7 @@ foreach item $macro_buffers {
     set offset [expr {[arrival_ps $pin] - $target}]
     lappend offsets $offset
     puts [format "macro clock: %s from %s, %+.1f ps from the register mean" [[$pin getInst] getName] \
-      [[[$buffer findITerm A] getNet] getName] $offset]
+      [[feed_of $buffer] getName] $offset]
   }
 }
 

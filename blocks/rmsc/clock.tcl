@@ -30,6 +30,10 @@ set macro_cluster_distance 25.0
 set macro_buffer_delay_ps 30.0
 set macro_wire_ps_per_um2 0.0016
 set macro_clock_tolerance_ps 15.0
+# A feed longer than this (um, Manhattan, driver to macro buffer) gets
+# BUFx12 repeaters at most this far apart: on M5 the Elmore estimate of a
+# 60 um span is 6 ps.
+set macro_feed_repeater_spacing 60.0
 # Delay buffers ahead of a macro clock buffer that no feed brings to the
 # register mean. In front of a BUFx12, a BUFx4 adds about 25 ps at SS.
 set macro_delay_buffer BUFx4_ASAP7_75t_L
