@@ -346,10 +346,13 @@ and 1 hung on a driver about 280 um away. The routed wire broke the slew
 limit at its input, the ECO stage's slew buffer on that wire clocked the two
 banks 61 ps earlier, and the finished database missed the skew target with
 the macros at every corner (103.2, 74.5 and 65.1 ps) while meeting every
-other clock target. Long feeds therefore need repeaters at the tree stage,
-so that the offsets and delay buffers are judged on buffered wires; that
-change has been tried at the tree stage only (runs/, tree trial with
-repeated macro feeds) and is not part of this flow.
+other clock target. A feed longer than 60 um therefore gets ``BUFx12``
+repeaters at most 60 um apart, along an L from its driver, and the feed
+prediction counts each span as a buffer and a short wire, so that the
+offsets and delay buffers are judged on buffered wires. On the routed
+database of its trial every clock target was met at every corner, with the
+macros inside the registers' span (runs/, tree trial with repeated macro
+feeds); that database was not yet finished or signed off.
 
 The registers' arrivals spread mainly between clock-gate branches, since
 the tree feeds the gates at different depths, while inside a branch they

@@ -6,8 +6,8 @@ database (103.2 ps at SS against 95) after the ECO stage's slew buffer on a
 280 um unbuffered feed clocked line-buffer banks 0 and 1 61 ps earlier
 (clean_c6.rst). Two changes to the tree stage were tried on the placed
 database of clean_c6, on branch ``macro-feed-distance``, 8 threads, while
-the kit-update ECO's route shared the machine. Neither is part of the flow
-of main.
+the kit-update ECO's route shared the machine. The second is the flow's
+tree stage since its merge (commit 9c6d8a9).
 
 Feeds within 60 um only
 -----------------------
@@ -50,8 +50,43 @@ tolerance, since no candidate feed was earlier.
 The worst setup path at global route is the reset fan-out from
 ``u_pix_reset.stable_n`` to the phase-detect rows, 14.3 ps short on the
 estimate; clean_c6's worst at the same stage was +3.3 ps, on a path inside
-the estimation unit. The
-detailed route of clean_c6 read 41 ps better than its global route, but
-this trial has not been routed, so its routed clock and slack are not
-known. It needs the full run from the tree stage, and then its sign-off and
-the kit-update ECO on it.
+the estimation unit.
+
+Routed
+------
+
+``make finish`` on the branch then ran the detailed route and the ECO stage
+(8 threads, alone on the machine but for the sign-off of the kit-update ECO
+during its first pass):
+
+=============== ========= ========= ========= ===============================================
+stage           time      SS setup  FF hold   notes
+=============== ========= ========= ========= ===============================================
+detailed route  4,466 s   +50.5     +9.9      0 violations after 6 passes (26,495, 4,820,
+                                              3,635, 74, 1, 0), peak 26.7 GB
+ECO, extracted            -7.3      -0.8      before the ECO stage's edits; SS hold +5.4 ps
+ECO, after                +25.3     +5.1      swaps, hold buffers, 1 slew buffer on a data pin
+=============== ========= ========= ========= ===============================================
+
+The ECO stage's slew repair needed no buffer on a clock net this time (its
+one slew buffer is on a line-buffer scan input). Our clock report on the
+routed database with the ECO stage's extraction of it (``5_route.odb``,
+``5_eco_route.spef``, before the ECO stage's edits), in ps:
+
+=================================== ============== ============== ============== ===============
+figure (ps), target                 SS             TT             FF             clean_c6 final
+                                                                                 SS / TT / FF
+=================================== ============== ============== ============== ===============
+``pix_clk`` registers               288.9-349.2    218.7-274.9    179.5-235.0
+``pix_clk`` macros                  304.7-339.3    231.5-258.8    191.2-214.0
+register skew (85, 65, 60)          60.4           56.3           55.5           63.5/51.2/50.2
+skew with the macros (95, 70, 60)   60.4           56.3           55.5           103.2/74.5/65.1
+latest register (390, 300, 255)     349.2          274.9          235.0          363.7/277.5/236.0
+clock-pin slew at TT (54)                          36.9
+``ring_clk`` register skew          19.0           11.4           13.6
+=================================== ============== ============== ============== ===============
+
+Every target is met at every corner, and the macros now lie inside the
+registers' span. The finish, the clock report of the finished database, the
+sign-off and the kit-update ECO on this database had not run when this
+record was written; they are the next run.

@@ -69,6 +69,10 @@ clean_c6 kit ECO 2  3        kit eco    +15.7    0        +6.2      n/a   n/a   
 clean_c6 kit ECO 2  3        kit route  n/a      n/a      n/a       n/a   0         n/a
 clean_c6 kit ECO 2  3        kit fix    +15.2    0        +6.0      n/a   0         not recorded
 clean_c6 kit ECO 2  3        sign-off   +15.2    0        +6.0      n/a   0         8,197 (sign-off)
+feed_trial          3        cts        +50.5    0        +9.9      n/a   n/a       8,170
+feed_trial          3        global rte -14.3    -249.1   +10.0     0     n/a       8,170
+feed_trial          3        det. route +50.5    0        +9.9      0     0         8,170
+feed_trial          3        eco        +25.3    0        +5.1      n/a   n/a       not recorded
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -119,3 +123,8 @@ routed clean and ended SIGNOFF FAIL on setup at SS and one slew miss; the
 second (commit 32c9560) ended SIGNOFF PASS. Their kit eco rows are timed in
 the ECO session before the route, with the changed nets unwired; the kit fix
 row is the routed ECO on its own extraction.
+
+feed_trial.rst records the tree stage with repeaters on long macro feeds
+(commit 6149055, merged as 9c6d8a9), run from clean_c6's placement through
+the ECO stage. Its area column follows from the stages' utilization of
+55.6%.

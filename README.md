@@ -31,7 +31,11 @@ checkout at commit e1241b0) ended SIGNOFF PASS with 28 checks passed and
 29 checks passed. Our own floorplan check, scan shift simulation, four-state
 reset simulation and ECO checks pass; our own clock report misses its skew
 target with the macros on both databases (open items), so the release,
-which needs every own check to pass, waits.
+which needs every own check to pass, waits. The flow at this commit has a
+changed tree stage (repeaters on long macro clock feeds, commit 9c6d8a9):
+its trial meets every clock target on its routed database, but it has not
+been finished or signed off, so the figures below are those of the flow of
+commit e1241b0.
 
 ## Targets and results
 
@@ -119,15 +123,17 @@ copies of commit 0b57ac4.
 
 ## Open items
 
-- Our clock report misses the skew target with the macros on both
-  databases (103.2 ps at SS against 95 on `rmsc`). The tree stage hung the
-  clock buffer of line-buffer banks 0 and 1 on a tree net about 280 um
+- Our clock report misses the skew target with the macros on both signed-off
+  databases (103.2 ps at SS against 95 on `rmsc`). The tree stage had hung
+  the clock buffer of line-buffer banks 0 and 1 on a tree net about 280 um
   away; the routed wire broke the slew limit, and the ECO stage's slew
-  buffer on it clocked the two banks 61 ps early (runs/clean_c6.rst). A
-  tree stage that puts repeaters on long macro feeds was tried up to global
-  route, where the macros lie inside the registers' span on the estimate
-  (runs/feed_trial.rst, branch `macro-feed-distance`); it needs its full
-  run, its sign-off and the kit-update ECO on it. Release 1.0 waits for it.
+  buffer on it clocked the two banks 61 ps early (runs/clean_c6.rst). The
+  tree stage now puts repeaters on long macro feeds (commit 9c6d8a9). Its
+  trial from clean_c6's placement meets every clock target on the routed
+  database (skew with the macros 60.4, 56.3 and 55.5 ps at SS, TT and FF;
+  runs/feed_trial.rst), and its ECO stage put no buffer on a clock net. Its
+  finish, sign-off and kit-update ECO are the next run, and release 1.0
+  waits for them.
 - `make signoff` of this state ran in two parts: the frozen level at commit
   e1241b0, then, after the ECO scripts were changed (commit 32c9560), the
   ECO level through the same make targets (`signoff-eco`, `eco-kit-timing`,
