@@ -87,6 +87,15 @@ clock-pin slew at TT (54)                          36.9
 =================================== ============== ============== ============== ===============
 
 Every target is met at every corner, and the macros now lie inside the
-registers' span. The finish, the clock report of the finished database, the
-sign-off and the kit-update ECO on this database had not run when this
-record was written; they are the next run.
+registers' span.
+
+The ECO stage's route of its changed nets ended clean after seven passes
+(384, 363, 362, 2, 1, 1, 0), and the finish stage (358 s) read, on the
+extraction of the finished database: SS setup +24.8 ps, SS hold +10.2 ps,
+FF hold +4.4 ps, utilization 55.6% (build/rmsc/reports/6_final.rpt of the
+trial). That is 0.2 ps under the specification's frozen setup target of
++25 ps at SS (clean_c6: +28.3 ps); the ECO stage repairs setup only up to
+the target itself, and its route of the edits took the rest. The clock
+report of the finished database, the sign-off and the kit-update ECO on it
+have not run; they are the next run, with the ECO stage's setup margin to
+be looked at first.

@@ -73,6 +73,7 @@ feed_trial          3        cts        +50.5    0        +9.9      n/a   n/a   
 feed_trial          3        global rte -14.3    -249.1   +10.0     0     n/a       8,170
 feed_trial          3        det. route +50.5    0        +9.9      0     0         8,170
 feed_trial          3        eco        +25.3    0        +5.1      n/a   n/a       not recorded
+feed_trial          3        finished   +24.8    0        +4.4      0     0         8,170
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first

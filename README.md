@@ -132,8 +132,9 @@ copies of commit 0b57ac4.
   trial from clean_c6's placement meets every clock target on the routed
   database (skew with the macros 60.4, 56.3 and 55.5 ps at SS, TT and FF;
   runs/feed_trial.rst), and its ECO stage put no buffer on a clock net. Its
-  finish, sign-off and kit-update ECO are the next run, and release 1.0
-  waits for them.
+  finished database reads +24.8 ps of SS setup in the flow, 0.2 ps under
+  the frozen setup target of +25 ps. Its sign-off and kit-update ECO are
+  the next run, and release 1.0 waits for them.
 - `make signoff` of this state ran in two parts: the frozen level at commit
   e1241b0, then, after the ECO scripts were changed (commit 32c9560), the
   ECO level through the same make targets (`signoff-eco`, `eco-kit-timing`,
