@@ -246,3 +246,82 @@ build/rmsc_eco/views/ (GDS, LEF, netlist, Liberty and SPEF for SS, TT and
 FF, each corner in a session of its own, the SDC of each mode and the scan
 chains). They are not committed, and they were listed, not read back into a
 parent.
+
+Changes on the clean_c7 database
+--------------------------------
+
+The ECO of release 1.0 ran on the signed-off database of run clean_c7
+(commit 742a60f, SIGNOFF PASS at +30.2 ps SS setup), within the same ``make
+signoff`` and with the ECO scripts of the second attempt above. The frozen
+database held 74 banned instances, all AOI and OAI gates at drive 1, and no
+SLVT flip-flop.
+
+============================================ =====================================
+change                                       count
+============================================ =====================================
+banned gates to their xp5 twin, in place     74 (52 OAI21, 18 AOI21, 4 AOI211)
+cells sized up for setup                     8 (6 SDFHx1 to x2, 1 SDFHx2 to x3, 1 INVx1 to x2)
+threshold-voltage swaps for setup            8
+buffers for slew and capacitance             22 BUFx2 in 17 nets, 1 BUFx4 halfway
+hold buffers                                 0 (no hold miss in either mode)
+frozen cells moved                           2 (grown flip-flops)
+frozen cells removed                         0
+new or grown cells legalised                 31
+nets with changed pins or cells              318 (295 wires removed, the rest new)
+swaps after the route (``kit_fix``)          0
+============================================ =====================================
+
+Worst slack in ps, from the stage logs, both corners loaded:
+
+====================================== ========= ======= ======== ========
+step                                   SS setup  SS hold FF setup FF hold
+====================================== ========= ======= ======== ========
+frozen database, raised capacitance    +2.7      +13.2   +364.1   +5.6
+after slew and capacitance repair      +2.7      +13.2   +364.1   +5.6
+after setup sizing                     +15.5     +13.2   +364.1   +5.6
+shift mode, after its hold repair      +215.7    +13.2   +534.1   +5.6
+routed ECO, extracted (``kit_fix``)    +16.3     +13.6   +363.1   +5.2
+====================================== ========= ======= ======== ========
+
+The raised capacitance costs the frozen design 27.5 ps of SS setup (+30.2
+ps in sign-off to +2.7 ps), so the frozen setup target of +25 ps alone
+would not have kept the update's timing positive before repair. The route
+of the changed nets ended clean after five passes (1,597, 277, 246, 1 and 0
+violations), 1,639 s for the stage at a peak of 27.1 GB.
+
+``make eco-kit-timing``, one corner and mode per session, in ps:
+
+===== ====== ================== ================= ===========
+mode  corner setup before/after hold before/after slew misses
+===== ====== ================== ================= ===========
+func  SS     +2.7 / +16.3       +13.2 / +13.6     7 / 0
+func  TT     +246.8 / +245.9    +10.1 / +10.5     1 / 0
+func  FF     +364.1 / +363.1    +5.6 / +5.2       1 / 0
+shift SS     +218.7 / +216.8    +13.2 / +13.6     7 / 0
+shift TT     +419.3 / +421.4    +10.1 / +10.5     1 / 0
+shift FF     +530.9 / +532.8    +5.6 / +5.2       1 / 0
+===== ====== ================== ================= ===========
+
+No capacitance miss before or after. ``make signoff`` then ran the command
+on the ECO database (``signoff run signoff/rmsc_eco.toml -j 8 --record``)::
+
+    figures: bench_pixels_per_kilocycle=1000 bench_latency_margin_cycles=2 synth_cells=58346 die_area_um2=42358 core_area_um2=41420 cell_area_um2=8181.3 wire_length_um=5.5489e+05 power_mw=109.95 period_ns=1 setup_slack_ns=0.016323 hold_slack_ns=0.00516 timed_endpoints=32349 exceptions=17 excepted_endpoints=2908 max_delays_ns=1 moved_cells_pct=0.0030367 eco_cells_changed=115 eco_nets_rerouted=593
+    SIGNOFF PASS rmsc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's setup and hold equal the figures above (SS setup +16.32 ps, FF
+hold +5.16 ps, in both modes). ``frozen`` found no change to ports, pins,
+pin order or outline, 0.003% of the frozen cells moved, and sign-off counts
+115 cells changed and 593 nets whose wires differ. No pin is over a slew or
+capacitance limit (worst slew 286.9 ps at SS), and static drop reads 1.14%
+at 109.9 mW.
+
+Our own checks passed: ``make check-eco`` (no banned cell, 65,763 of 65,765
+standard cells at their frozen place, every macro in its frozen place and
+orientation, SLVT 0.33%), the scan shift simulation (16 chains, longest
+454) and the clock report, which meets every target at every corner (skew
+with the macros 62.7, 58.5 and 57.5 ps at SS, TT and FF against 95, 70 and
+60; latest register 357.1, 281.3 and 240.3 ps against 390, 300 and 255;
+clock-pin slew 37.0 ps at TT). The ECO made no edit on the clock tree, and
+the raised capacitance made the arrivals at SS up to 7.3 ps later. ``make
+views-eco`` wrote the views into build/rmsc_eco/views/; they are not
+committed and were not read back into a parent.

@@ -12,8 +12,9 @@ section.
 Each figure names the run that made it. The pin places come from the LEF of
 run clean_c3; the outline, the pin spans and the grid are fixed, and the pins
 of later runs were not compared with it pin by pin. The clock, drop and power
-figures come from run clean_c6, the build from a clean checkout whose
-frozen database and kit-update ECO both ended SIGNOFF PASS.
+figures come from run clean_c7, the build from a clean checkout whose
+frozen database and kit-update ECO both ended SIGNOFF PASS and which is
+release 1.0.
 
 Outline
 -------
@@ -154,23 +155,23 @@ report of its run. ``make clock-report``, which ``make signoff`` also runs,
 writes that report to ``build/rmsc/clock_report/clock_SS.txt``,
 ``clock_TT.txt`` and ``clock_FF.txt``. It times the extracted database one
 corner a session with the functional constraints, and gives the propagated
-arrival at the clock pins. Run clean_c6's figures, in ps:
+arrival at the clock pins. Run clean_c7's figures, in ps:
 
 ================================= ============== ============== ==============
-figure (run clean_c6)             SS             TT             FF
+figure (run clean_c7)             SS             TT             FF
 ================================= ============== ============== ==============
-``pix_clk`` registers, mean       333.5          252.1          208.0
-``pix_clk`` registers, range      300.2 to 363.7 226.3 to 277.5 185.8 to 236.0
-``pix_clk`` macro clock pins,     296.8          228.6          190.6
+``pix_clk`` registers, mean       322.2          244.5          201.9
+``pix_clk`` registers, range      289.5 to 349.8 219.3 to 275.0 180.1 to 235.0
+``pix_clk`` macro clock pins,     321.3          245.0          202.5
 mean
-``ring_clk`` registers, mean      248.2          186.5          152.8
-``ring_clk`` registers, range     240.8 to 255.6 179.2 to 192.1 143.0 to 158.5
+``ring_clk`` registers, mean      246.2          184.7          151.2
+``ring_clk`` registers, range     237.3 to 255.8 179.0 to 189.7 143.1 to 156.3
 ================================= ============== ============== ==============
 
-The ECO database's own report reads a register mean of 340.8 ps at SS, since
-the raised wire capacitance slows the tree too. Two line-buffer banks are
-clocked about 40 ps before the earliest register (the clock report's skew
-target with the macros is missed; Lowan-RMSC specification, Clock tree).
+The ECO database's own report reads a register mean of 328.5 ps at SS, since
+the raised wire capacitance slows the tree too. Every macro clock pin lies
+within the registers' range at every corner (Lowan-RMSC specification, Clock
+tree).
 The parent's tree is balanced against the mean register arrival, not against
 the clock pin, because the port budgets count from that mean (see Port
 budgets). The timing models also carry the tree's insertion as minimum and
@@ -234,7 +235,7 @@ nearest that mean as a reference pin (``at_mean_arrival`` of the sign-off
 command's SDC library), and the written constraints name that register's
 clock pin directly. For the parent, an input delay of 400 ps means that the
 data must be at the pin no later than 400 ps after the edge reaches the
-block's registers on their mean. In run clean_c6 that mean is 333.5 ps after
+block's registers on their mean. In run clean_c7 that mean is 322.2 ps after
 the clock pin at SS. Sign-off's clocks check keeps the registers on port
 paths close to the mean at each corner.
 
@@ -324,7 +325,7 @@ and must be held within the parent's share. Sign-off measures the block's
 part at TT and 0.70 V on the bench workload's power.
 
 ======= =========================================== ===============================
-rail    block's share                               sign-off, run clean_c6
+rail    block's share                               sign-off, run clean_c7
 ======= =========================================== ===============================
 ``VDD`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.96 mV (1.14%)
 ``VSS`` 3%: 21.0 mV at 0.70 V, 18.9 mV at 0.63 V    7.99 mV (1.14%)
@@ -333,7 +334,7 @@ rail    block's share                               sign-off, run clean_c6
 A parent that feeds the straps only at points, such as bumps or vias at
 their ends, adds the drop along 143 um of M9 to the block's figure.
 
-Sign-off puts 109.4 mW on the grid in run clean_c6 (109.9 mW on the ECO
+Sign-off puts 109.5 mW on the grid in run clean_c7 (109.9 mW on the ECO
 database, with the same drop), 84.3 mW of it in the macros. The fakeram macros have typical-only abstract views, and each is
 counted at its Liberty power plus a stated figure: 5 mW for each of the eight
 ``fakeram_256x128``, 6 mW for each of the two ``fakeram7_64x256`` and 1 mW for
@@ -495,12 +496,13 @@ the timing models change.
 Open items
 ----------
 
-Run clean_c6 ended SIGNOFF PASS for both databases, and ``signoff/pending``
-is empty. The block is not released yet: our own clock report misses its
-skew target with the macros (103.2 ps at SS against 95 on the frozen
-database), with two line-buffer banks clocked early. Sign-off's timing of
-the block, its port budgets and its timing models all include that early
-clock.
+Run clean_c7 ended SIGNOFF PASS for both databases, every own check passed,
+and ``signoff/pending`` is empty. The lowest hold slack inside the frozen
+database is +4.4 ps at FF (+5.2 ps on the ECO database), on the address pin
+of the phase-detect macro. Hold inside a block can read a few ps worse in a
+parent's flat timing than in the block alone, so the parent should time
+the block flat, with its netlist and SPEF, and not only from the timing
+models.
 
 At the parent's sign-off the block counts as a hardened level, and the
 block's sign-off must read PASS on the same GDS and RTL.

@@ -352,7 +352,8 @@ prediction counts each span as a buffer and a short wire, so that the
 offsets and delay buffers are judged on buffered wires. On the routed
 database of its trial every clock target was met at every corner, with the
 macros inside the registers' span (runs/, tree trial with repeated macro
-feeds); that database was not yet finished or signed off.
+feeds), and the finished and signed-off database of run clean_c7 meets them
+too (skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF).
 
 The registers' arrivals spread mainly between clock-gate branches, since
 the tree feeds the gates at different depths, while inside a branch they
@@ -466,7 +467,10 @@ The other targets are those of the requirements.
 On the signed-off database of run clean_c6 (+28.3 ps) the update cost 28.4
 ps, more than the trial's 19.4, and the ECO's sizing and swaps took it back
 to +15.2 ps at sign-off (doc/eco.rst). The target still left the ECO room,
-but it was set from a smaller cost than the one measured since.
+but it was set from a smaller cost than the one measured since. On run
+clean_c7 (+30.2 ps) the update cost 27.5 ps and the ECO closed at +16.3 ps.
+The flow's ECO stage swaps threshold voltages up to 5 ps beyond the target,
+because the route of its own edits moved the slack by -0.5 to +2.5 ps.
 
 The first trial, on the routed database before the stage-4 parity copies,
 had cost 86 ps, and the target was first set at +86 ps from it. The parity

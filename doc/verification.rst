@@ -420,26 +420,27 @@ passes with 5.7 s of simulation for the eleven runs, against a budget of 40 s.
      - seed 1; seeds 2 to 13 at ring periods from 3.983 to 4.027 ns also
        pass
 
-With these runs the coverage check reaches all 814 lines and 301 of 302
+With these runs the coverage check reaches all 812 lines and 301 of 302
 branches of the RTL. The branch not reached is the ``test_mode`` bypass of
 the reset synchroniser, which is 0 in functional operation.
 
-The mutant check passes with 28 of 30 mutants caught over all modules and 19
-of 20 in control logic. The rounding windows catch a stuck bit in the
-carry-save sum of one strip mean, and the three-pixel clusters of ``flags``
-catch a wrong diagonal-mate choice at window position (6, 5).
+In the sign-off of run clean_c7 (release 1.0) the mutant check passes with
+30 of 30 mutants caught over all modules (two more proved equivalent and two
+set aside by rule) and 19 of 20 in control logic (one proved equivalent, one
+set aside). The rounding windows catch a stuck bit in the carry-save sum of
+one strip mean, and the three-pixel clusters of ``flags`` catch a wrong
+diagonal-mate choice at window position (6, 5).
 
-Three mutants survive. Two of them make the pixel side of the ring client
-request the macro again after its acknowledge, while the request from the ring
-side is still high. The repeated access has the same address and data, so for
-a write nothing changes. For a read the acknowledge drops for one cycle, and
-the ring side may see it one ring cycle later and send the response one slot
-later. Runs with these mutants give the same slot contents and pixels as
-without them, and the interface gives no cycle for a read response, so no
-test written from it can catch them. The third removes the reset term from
-the enable of the stage-4 window gate. The bank then stays unknown after
-power-up, but it is loaded before any use and reaches no output. The
-four-state reset simulation fails on it.
+One mutant survives (104). It removes the reset term from the enable of the
+stage-4 window gate. The bank then stays unknown after power-up, but it is
+loaded before any use and reaches no output, so no run of the bench can
+see it. The four-state reset simulation fails on it.
+
+Earlier draws left two survivors in the ring client, which made the pixel
+side request the macro again after its acknowledge while the request from
+the ring side was still high. The interface now states how many macro
+accesses each ring access makes, and the bench compares the macro models'
+own counts with it in every idle stretch of the pixel path.
 
 ``scripts/reset_sim.sh`` passes in 12 s. ``scripts/scan_shift_sim.py`` passes
 on a final netlist of 16 chains, the longest of 455 flops (runs/clean_c3.rst).

@@ -115,3 +115,59 @@ clock-pin slew at TT (54)                          36.9                         
 The macros lie inside the registers' span at every corner, so the skew
 with the macros equals the register skew. The worst clock-pin slew is at
 line-buffer bank 0's clock pin.
+
+Kit-update ECO
+--------------
+
+``make signoff`` then built the ECO from this database (``kit_extract`` 30
+s, ``kit_eco`` 194 s, ``kit_route`` 1,639 s at a peak of 27.1 GB, then
+``kit_fix`` and ``kit_finish``) and signed it off. doc/eco.rst gives the
+changes and the before and after table; in short, in ps:
+
+====================================== ========= ======= ========
+step                                   SS setup  SS hold FF hold
+====================================== ========= ======= ========
+frozen database, raised capacitance    +2.7      +13.2   +5.6
+ECO session, after setup sizing        +15.5     +13.2   +5.6
+routed ECO, extracted (``kit_fix``)    +16.3     +13.6   +5.2
+sign-off of ``rmsc_eco``               +16.3     +13.6   +5.2
+====================================== ========= ======= ========
+
+The route of the 318 changed nets ended clean after five passes (1,597,
+277, 246, 1, 0), and ``kit_fix`` listed no swap. Sign-off ended::
+
+    SIGNOFF PASS rmsc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Our own checks on the ECO database passed: ``check-eco`` (no banned cell,
+65,763 of 65,765 standard cells in place, macros in place, SLVT 0.33%), the
+scan shift simulation, and the clock report (skew with the macros 62.7, 58.5
+and 57.5 ps at SS, TT and FF). ``eco-kit-timing`` and ``views-eco`` ran.
+``build/signoff/failed`` was empty at the end of ``make signoff``, which
+exited 0 after 3 hours 9 minutes.
+
+Release
+-------
+
+With the record, runs/signoff.csv and the pictures committed (f144266), the
+release bars ran on both configurations, 7 jobs each, side by side, into
+folders of their own outside the build folder. Both judged ``record``
+against the committed figures and ended::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal those of the ``make signoff`` run above. Commit f144266
+is release 1.0.
+
+Open and unchecked
+------------------
+
+- The flow's own static drop estimate (31.3 and 32.7 mV at SS on OpenSTA's
+  default activity) still differs from sign-off's (8.0 mV), as in
+  ir_drop_c3.rst.
+- The placement differs from clean_c6's in one cell's orientation at the
+  same inputs and thread count, while synthesis and the later stages
+  repeated. Three other processes shared the machine during placement.
+- The lowest hold slack is +4.4 ps at FF on the phase-detect macro's
+  address pin; a parent's flat timing was not run.
+- The views were written and listed, not read back into a parent.

@@ -99,3 +99,7 @@ the target itself, and its route of the edits took the rest. The clock
 report of the finished database, the sign-off and the kit-update ECO on it
 have not run; they are the next run, with the ECO stage's setup margin to
 be looked at first.
+
+Run clean_c7 then built this flow from an empty build folder, with the ECO
+stage's setup swaps taken 5 ps beyond the target, and signed both levels
+off (clean_c7.rst).

@@ -74,6 +74,17 @@ feed_trial          3        global rte -14.3    -249.1   +10.0     0     n/a   
 feed_trial          3        det. route +50.5    0        +9.9      0     0         8,170
 feed_trial          3        eco        +25.3    0        +5.1      n/a   n/a       not recorded
 feed_trial          3        finished   +24.8    0        +4.4      0     0         8,170
+clean_c7            3        place      +5.3     0        -9.4      n/a   n/a       7,670
+clean_c7            3        cts        +50.5    0        +9.9      n/a   n/a       8,170
+clean_c7            3        global rte -14.3    -249.1   +10.0     0     n/a       8,170
+clean_c7            3        det. route +50.5    0        +9.9      0     0         8,170
+clean_c7            3        eco        +30.5    0        +5.1      n/a   n/a       not recorded
+clean_c7            3        finished   +30.2    0        +4.4      0     0         8,170
+clean_c7            3        sign-off   +30.2    0        +4.4      n/a   0         8,183 (sign-off)
+clean_c7 kit ECO    3        kit eco    +15.5    0        +5.6      n/a   n/a       not recorded
+clean_c7 kit ECO    3        kit route  n/a      n/a      n/a       n/a   0         n/a
+clean_c7 kit ECO    3        kit fix    +16.3    0        +5.2      n/a   0         not recorded
+clean_c7 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -129,3 +140,9 @@ feed_trial.rst records the tree stage with repeaters on long macro feeds
 (commit 6149055, merged as 9c6d8a9), run from clean_c6's placement through
 the ECO stage. Its area column follows from the stages' utilization of
 55.6%.
+
+clean_c7.rst records release 1.0: one ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder at commit 742a60f, the flow of feed_trial with
+the ECO stage's setup swaps taken 5 ps beyond the frozen setup target. Its
+stages from the tree on repeated feed_trial's figures, and both levels
+ended SIGNOFF PASS with every own check passing, the clock report included.

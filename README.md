@@ -22,45 +22,44 @@ The picture shows the finished block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
-Both databases are **signed off** by the command, and release 1.0 has
-**not** been made. The frozen database `rmsc` (run clean_c6: `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in the project's own
-checkout at commit e1241b0) ended SIGNOFF PASS with 28 checks passed and
-`lock` judged. The kit-update ECO `rmsc_eco` on it (ECO scripts of commit
-32c9560, `make signoff-eco SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS with
-29 checks passed. Our own floorplan check, scan shift simulation, four-state
-reset simulation and ECO checks pass; our own clock report misses its skew
-target with the macros on both databases (open items), so the release,
-which needs every own check to pass, waits. The flow at this commit has a
-changed tree stage (repeaters on long macro clock feeds, commit 9c6d8a9):
-its trial meets every clock target on its routed database, but it has not
-been finished or signed off, so the figures below are those of the flow of
-commit e1241b0.
+Both databases are **signed off**, and this is **release 1.0**. Run
+clean_c7 (runs/clean_c7.rst) built both from an empty build folder in the
+project's own checkout at commit 742a60f with one `make signoff
+SIGNOFF_FLAGS=--record`: the frozen database `rmsc` ended SIGNOFF PASS with
+28 checks passed and `lock` judged, the kit-update ECO `rmsc_eco` on it
+SIGNOFF PASS with 29 checks passed, and every own check passed on both
+(floorplan check, scan shift simulation, four-state reset simulation, clock
+report, ECO checks, views). `signoff run signoff/rmsc.toml --release` and
+`signoff run signoff/rmsc_eco.toml --release`, each with its own `--out`,
+then ran at commit f144266, which adds only the run's record, the renewed
+runs/signoff.csv and the layout pictures to 742a60f, and ended SIGNOFF PASS
+with 29 and 30 checks passed and `record` judged. **Release 1.0 is commit
+f144266** (tag `v1.0`); signoff/pending is empty.
 
 ## Targets and results
 
-Figures of `rmsc` come from the sign-off of run clean_c6 (commit e1241b0,
-runs/clean_c6.rst), those of `rmsc_eco` from the sign-off of the ECO on that
-database (commit 32c9560, doc/eco.rst), unless the row names another source.
+Every figure comes from run clean_c7 at commit 742a60f: `rmsc` from its
+sign-off (runs/clean_c7.rst), `rmsc_eco` from the sign-off of the ECO on
+that database (doc/eco.rst), unless the row names another source.
 
-| target | limit | `rmsc` (sign-off, clean_c6) | `rmsc_eco` (sign-off, ECO on clean_c6) |
+| target | limit | `rmsc` (clean_c7) | `rmsc_eco` (clean_c7) |
 |---|---|---|---|
-| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +28.3 ps | +15.2 ps (from -0.1 ps under the raised capacitance) |
-| frozen setup target at SS (specification) | +25 ps | +28.3 ps, met | |
-| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,617 ps (flow, finished) |
-| hold, every corner and mode, 8 ps uncertainty | >= 0 | +5.2 ps at FF, +8.6 ps at TT, +11.2 ps at SS, both modes | +6.0 ps at FF, +10.2 ps at TT, +13.1 ps at SS, both modes |
-| clock-pin slew at TT | 60 ps | 38.9 ps (own clock report) | 39.0 ps (own clock report) |
-| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.8 ps of 320) | no miss (worst slew 287.7 ps of 320) |
+| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) |
+| frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | |
+| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,616 ps (flow, finished) |
+| hold, every corner and mode, 8 ps uncertainty | >= 0 | +4.4 ps at FF, +7.4 ps at TT, +10.2 ps at SS, both modes | +5.2 ps at FF, +10.5 ps at TT, +13.6 ps at SS, both modes |
+| clock-pin slew at TT | 60 ps | 36.9 ps (own clock report) | 37.0 ps (own clock report) |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.9 ps of 320) | no miss (worst slew 286.9 ps of 320) |
 | throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 |
 | latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
-| SLVT share | at most 28% | 0.3% of 71,268 cells | 0.35% of 65,995 standard cells (own ECO check) |
+| SLVT share | at most 28% | 0.3% of 71,053 cells (own floorplan check) | 0.33% of 65,788 standard cells (own ECO check) |
 | die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) |
-| starting utilization | 52% | 54.4% after placement, 55.7% routed | 55.7% |
-| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.4 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW |
+| starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% |
+| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW |
 | planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function |
-| cells kept in place by the ECO | at least 85% | | 65,978 of 65,980 (100.0%); 15 added, 86 resized or swapped in place, 2 moved, 0 removed |
+| cells kept in place by the ECO | at least 85% | | 65,763 of 65,765 (100.0%); 23 added, 90 resized or swapped in place, 2 moved, 0 removed |
 | banned cells after the ECO | none | | none (own ECO check) |
-| clock tree (specification, Clock tree) | own targets | every target met but the skew with the macros: 103.2, 74.5 and 65.1 ps at SS, TT and FF against 95, 70 and 60 | the same miss: 104.9, 75.9 and 67.6 ps |
+| clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps |
 
 ## Using the repository
 
@@ -123,40 +122,28 @@ copies of commit 0b57ac4.
 
 ## Open items
 
-- Our clock report misses the skew target with the macros on both signed-off
-  databases (103.2 ps at SS against 95 on `rmsc`). The tree stage had hung
-  the clock buffer of line-buffer banks 0 and 1 on a tree net about 280 um
-  away; the routed wire broke the slew limit, and the ECO stage's slew
-  buffer on it clocked the two banks 61 ps early (runs/clean_c6.rst). The
-  tree stage now puts repeaters on long macro feeds (commit 9c6d8a9). Its
-  trial from clean_c6's placement meets every clock target on the routed
-  database (skew with the macros 60.4, 56.3 and 55.5 ps at SS, TT and FF;
-  runs/feed_trial.rst), and its ECO stage put no buffer on a clock net. Its
-  finished database reads +24.8 ps of SS setup in the flow, 0.2 ps under
-  the frozen setup target of +25 ps. Its sign-off and kit-update ECO are
-  the next run, and release 1.0 waits for them.
-- `make signoff` of this state ran in two parts: the frozen level at commit
-  e1241b0, then, after the ECO scripts were changed (commit 32c9560), the
-  ECO level through the same make targets (`signoff-eco`, `eco-kit-timing`,
-  `scan-sim-eco`, `clock-report-eco`, `views-eco`). One uninterrupted
-  `make signoff` from a clean checkout is still to be run.
 - The kit-update ECO's route on the clean_c5 database twice left 252
   violations that the router's passes did not change (doc/eco.rst); on the
-  clean_c6 database the same stage routed clean in seven passes, so the
-  cause was not found.
+  clean_c6 and clean_c7 databases the same stage routed clean in seven and
+  five passes, so the cause was not found.
 - The ECO session times the nets that it changes with their pins' load
   alone; its +15.7 ps of SS setup became +15.2 ps on the routed ECO, and
   -15.3 ps in the first attempt, whose repeaters were hold cells. The
   `kit_fix` stage now times the routed ECO before its finish, but it can
-  only swap flavours.
+  only swap flavours (in clean_c7 the session's +15.5 ps became +16.3 ps).
 - The flow's own static drop estimate (31 to 33 mV) and sign-off's (8.0 mV)
   differ by more than power, activity and voltage explain
   (runs/ir_drop_c3.rst). Sign-off's layer resistances and its own layout
   database give the flow's session the same drop, so the gap lies in the
   power and the source set-up; its cause was not found.
-- Detailed routing takes 51 minutes and 26.5 GB at 8 threads on the machine
-  of run clean_c6 (1.9 hours on the one before), and every ECO route walks
-  the whole die again in its first pass (40 minutes for 66 nets in the
-  frozen flow's ECO stage, 31 minutes for 311 nets in the kit-update ECO).
+- Detailed routing takes 49 minutes and 26.4 GB at 8 threads (run
+  clean_c7), and every ECO route walks the whole die again in its first
+  pass (the frozen flow's ECO stage took 30 minutes for 32 changed nets,
+  the kit-update ECO's route 27 minutes for 318).
+- The lowest hold slack of the frozen database is +4.4 ps at FF, on the
+  phase-detect macro's address pin. Hold inside a block can read a few ps
+  worse in a parent's flat timing than alone, and the block keeps no
+  allowance for that beyond the 8 ps hold uncertainty, so the parent should
+  time it flat (doc/integration.rst, Open items).
 - The interface lists known limitations of the RTL found by reading it
   (doc/interface.rst, Known limitations); none is changed after the freeze.
