@@ -522,9 +522,9 @@ What is not checked
 - A capture mode. The constraints have none, and ``scan_en`` and
   ``test_mode`` are constant in both modes. Their switching is not timed.
 - The parent's grid joined to the M9 pin shapes, and the drop with real feed
-  points. In run clean_c3 the flow's drop analysis, given the workload's
-  power, reads 3.9% against sign-off's 1.12%, and the cause of the difference
-  has not been found (run record of the static drop of clean_c3).
+  points. The flow's own drop analysis reads 8.63 mV at SS with the
+  workload's activity, near sign-off's 7.96 mV at TT, and 31.3 mV with the
+  timer's default activity (run record of the static drop of clean_c7).
 - Any orientation other than R0.
 - The views themselves. No recorded run has built them yet. The pin and
   strap positions above are taken from the LEF of run clean_c3's finished

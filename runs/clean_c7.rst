@@ -163,8 +163,8 @@ Open and unchecked
 ------------------
 
 - The flow's own static drop estimate (31.3 and 32.7 mV at SS on OpenSTA's
-  default activity) still differs from sign-off's (8.0 mV), as in
-  ir_drop_c3.rst.
+  default activity) differs from sign-off's (8.0 mV) through the activity
+  (ir_drop_c7.rst); the finish stage was not changed.
 - The placement differs from clean_c6's in one cell's orientation at the
   same inputs and thread count, while synthesis and the later stages
   repeated. Three other processes shared the machine during placement.

@@ -135,3 +135,7 @@ in how each sets up its sources, not in the database or the resistances.
 The finish stage reads 31.2 mV with both corners loaded, 8.2 mV above these
 sessions; loading both corners raised the drop in the first table too, and
 why was not analysed. The cause of the gap to sign-off is still open.
+
+ir_drop_c7.rst found the cause on run clean_c7: the default activity. The
+session above that fed sign-off's per-instance power did not change the
+standard cells' currents in the solve.

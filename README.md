@@ -131,11 +131,12 @@ copies of commit 0b57ac4.
   -15.3 ps in the first attempt, whose repeaters were hold cells. The
   `kit_fix` stage now times the routed ECO before its finish, but it can
   only swap flavours (in clean_c7 the session's +15.5 ps became +16.3 ps).
-- The flow's own static drop estimate (31 to 33 mV) and sign-off's (8.0 mV)
-  differ by more than power, activity and voltage explain
-  (runs/ir_drop_c3.rst). Sign-off's layer resistances and its own layout
-  database give the flow's session the same drop, so the gap lies in the
-  power and the source set-up; its cause was not found.
+- The flow's own static drop estimate (31.3 mV at SS) is four times
+  sign-off's (7.96 mV at TT). The cause is the switching activity: OpenSTA's
+  default activity puts up to 77 uW on single adder-tree cells, and with the
+  bench workload's activity the flow's session reads 8.63 mV (1.37%) at SS
+  (runs/ir_drop_c7.rst). The finish stage still uses the default activity,
+  since the flow writes no activity file of its own bench yet.
 - Detailed routing takes 49 minutes and 26.4 GB at 8 threads (run
   clean_c7), and every ECO route walks the whole die again in its first
   pass (the frozen flow's ECO stage took 30 minutes for 32 changed nets,
