@@ -101,9 +101,9 @@ signoff-early: place
 
 # CHECKS
 # The test that CI runs: the bench with mutants and coverage, the kit update's
-# files with their banned-cell check, the ECO configuration's lock, the flow
-# through placement, the early sign-off of the placed database and the
-# floorplan check.
+# files with their banned-cell check, the ECO configuration's lock, the
+# functional ECO's patched bench and lock, the flow through placement, the
+# early sign-off of the placed database and the floorplan check.
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test test-function test-layout
@@ -114,6 +114,8 @@ test-function: kit-update
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 	signoff run signoff/$(BLOCK)_eco.toml --only lock --out $(SIGNOFF_OUT)/eco_lock
 	$(MAKE) reset-sim
+	$(MAKE) eco2-src
+	signoff run signoff/$(BLOCK)_eco2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco2_function
 
 test-layout: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
@@ -127,8 +129,8 @@ test-layout: place
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# Both levels are judged: the frozen database (rmsc) and the kit-update ECO
-# on it (rmsc_eco). Every check runs even when an earlier one fails; make
+# Three levels are judged: the frozen database (rmsc), the kit-update ECO on
+# it (rmsc_eco) and the functional ECO on that (rmsc_eco2). Every check runs even when an earlier one fails; make
 # fails at the end if any did, and build/signoff/failed lists them.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
@@ -142,6 +144,9 @@ signoff: finish
 	  $(MAKE) --no-print-directory $$target || echo "$$target $(BLOCK)" >> $(SIGNOFF_FAILED); done
 	$(MAKE) --no-print-directory signoff-eco || echo "signoff $(BLOCK)_eco" >> $(SIGNOFF_FAILED)
 	for target in eco-kit-timing scan-sim-eco clock-report-eco views-eco; do \
+	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
+	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff $(BLOCK)_eco2" >> $(SIGNOFF_FAILED)
+	for target in eco2-timing scan-sim-eco2 clock-report-eco2 views-eco2; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -241,3 +246,80 @@ signoff-eco: eco-kit
 	  | tee $(SIGNOFF_OUT)/$(BLOCK)_eco.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_eco.status
 	$(MAKE) check-eco
 	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_eco.status)
+
+# FUNCTIONAL ECO (rmsc_eco2)
+# Weight memory idle in CNN-off frames, taken as an ECO on the signed-off
+# kit-update database. rtl/ and tb/ stay as released: the change is a set of
+# patches in eco/ that make applies to a copy in build/rmsc_eco2/src, whose
+# bench, mutants and coverage run through eco/rmsc_eco2.json. The patched
+# RTL, synthesised by the unchanged synthesis script, is the reference for
+# sign-off's equivalence.
+ECO2_DIR ?= build/$(BLOCK)_eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = $(sort $(wildcard eco/$(BLOCK)_eco2_*.patch))
+
+.PHONY: eco2-src eco2-synth
+
+eco2-src:
+	rm -rf $(ECO2_SRC); mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model tests $(ECO2_SRC)/
+	for p in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$p || exit 1; done
+
+eco2-synth: eco2-src
+	$(MAKE) --no-print-directory synth RESULTS_DIR=$(ECO2_DIR)/synth RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))"
+
+# The edit runs on the signed-off kit-update database, which is only read.
+# It adds cells only and writes the ECO in the name that the kit update's
+# route, fix and finish stages read, so that those stages serve unchanged.
+ECO2_ENV = env START_DB=$(START_DIR)/6_final.odb START_SPEF=$(START_DIR)/6_final.spef KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
+START_DIR ?= $(ECO_DIR)
+
+.PHONY: eco2 eco2-stages eco2-timing check-eco2 signoff-eco2 scan-sim-eco2 clock-report-eco2 views-eco2
+
+eco2: eco-kit eco2-synth
+	@mkdir -p $(ECO2_DIR)
+	flock $(ECO2_DIR)/.lock $(MAKE) --no-print-directory eco2-stages RESULTS_DIR=$(ECO2_DIR) START_DIR=$(ECO_DIR)
+
+eco2-stages:
+	@mkdir -p $(RESULTS_DIR)
+	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
+	$(call run_stage,eco2_edit,$(START_DIR)/6_final.odb $(START_DIR)/6_final.spef $(KIT_FILES) $(SETUP) $(BLOCK_DIR)/clock.tcl eco/kit_shift.tcl eco/eco2_edit.tcl,$(RESULTS_DIR)/5_kit_eco.odb,$(ECO2_ENV) $(RUN_OPENROAD) eco/eco2_edit.tcl)
+	$(call run_stage,kit_route,$(RESULTS_DIR)/5_kit_eco.odb $(SETUP) eco/kit_route.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(ROUTE_LOCK) $(RUN_OPENROAD) eco/kit_route.tcl)
+	$(call run_stage,kit_fix,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_shift.tcl eco/kit_fix.tcl,$(RESULTS_DIR)/kit_fix_swaps.txt,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_fix.tcl)
+	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
+
+# Worst slack for each corner and mode, on the kit-update database before
+# the change and on the routed and extracted ECO after it.
+eco2-timing: eco2
+	@mkdir -p $(ECO2_DIR)/reports $(ECO2_DIR)/logs
+	@for label in before after; do \
+	  if [ $$label = before ]; then db=$(ECO_DIR)/6_final.odb; spef=$(ECO_DIR)/6_final.spef; \
+	  else db=$(ECO2_DIR)/6_final.odb; spef=$(ECO2_DIR)/6_final.spef; fi; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    env TIMING_LABEL=$$label TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$$db TIMING_SPEF=$$spef \
+	      TIMING_CHAINS=$(ECO2_DIR)/scan_chains.txt TIMING_REPORTS=$(ECO2_DIR)/reports \
+	      $(TIMING_RUN) > $(ECO2_DIR)/logs/timing_$${label}_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	    grep "^TIMING" $(ECO2_DIR)/logs/timing_$${label}_$${mode}_$${corner}.log || exit 1; \
+	  done; done; \
+	done | tee $(ECO2_DIR)/eco2_timing.txt
+
+# Every start cell in place, besides the kit update's checks.
+check-eco2: eco2
+	$(OPENROAD) -python -exit scripts/check_eco.py --frozen $(ECO_DIR)/6_final.odb --eco $(ECO2_DIR)/6_final.odb \
+	  --netlist $(ECO2_DIR)/6_final.v --banned $(KIT_UPDATE_DIR)/banned_cells.txt --kept-min-pct 100
+
+signoff-eco2: eco2
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(BLOCK)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)_eco2 \
+	  | tee $(SIGNOFF_OUT)/$(BLOCK)_eco2.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_eco2.status
+	$(MAKE) check-eco2
+	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_eco2.status)
+
+scan-sim-eco2: eco2
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO2_DIR)/6_final.v --chains $(ECO2_DIR)/scan_chains.txt --work $(ECO2_DIR)/scan_shift
+
+clock-report-eco2: eco2
+	THREADS=$(THREADS) scripts/clock_report.sh $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef $(ECO2_DIR)/clock_report
+
+views-eco2: eco2
+	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(ECO2_DIR)
