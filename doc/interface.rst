@@ -5,6 +5,11 @@ The block has a pixel stream in, a pixel stream out, a register-ring slot in
 and out, and scan ports. This document gives what is seen at each port and in
 each register, fully enough to verify the block from it.
 
+The document describes release 1.0, which is signed off as ``rmsc`` and, after
+the kit update, as ``rmsc_eco``. The functional ECO ``rmsc_eco2`` differs from
+it only in which pixels read the weight memory, with the effects given in
+Weight reads in rmsc_eco2. Everything else holds for both.
+
 Ports
 -----
 
@@ -218,11 +223,12 @@ still be answered retry. If the pixel domain is reset while an access is
 pending, the access is made again after the reset.
 
 The pixel path has priority at the weight and map macros, and a ring access
-takes the first cycle without a pixel-path read. The weight macros are read
-once for each output pixel that is formed, whether or not ``cnn_enable`` is
-set. With back-to-back lines they are busy from the fourth line of a frame
-to the end of its drain, so a weight access waits at most ``(H + 3) W + 3``
-cycles plus the handshake. The map is read only while ``pd_enable`` is set:
+takes the first cycle without a pixel-path read. In release 1.0 the weight
+macros are read once for each output pixel that is formed, whether or not
+``cnn_enable`` is set. With back-to-back lines they are busy from the fourth
+line of a frame to the end of its drain, so a weight access waits at most
+``(H + 3) W + 3`` cycles plus the handshake (see Memory handshake timing).
+The map is read only while ``pd_enable`` is set:
 rows 0 and 1 in the two cycles after the ``sof``, and then row ``k mod 64``
 in the cycle after the ``eol`` of line ``k - 2``, while the frame is open or
 draining. A map access therefore waits at most two cycles.
@@ -256,6 +262,57 @@ made again after a pixel-domain reset can reach its macros twice, a posted
 write that a ring-domain reset cuts short may or may not reach them, and a
 last-lane write sampled on the first edge after ``ring_rst_n`` falls can
 still reach them (see Resets).
+
+Memory handshake timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory access crosses to the pixel domain and back in the four-phase
+handshake of Crossings, and its timing follows from the two clock periods
+(4 ns and 1 ns) and the synchronisers. Each crossing is a level into a
+two-flop synchroniser. The second flop takes the new level at most two
+periods of the receiving clock after the change, and the logic behind it acts
+on the next edge, so at most three periods after the change. This also holds
+when the first flop resolves to the old level, because that can happen only
+on an edge right after the change. A crossing into the pixel domain therefore
+takes at most 3 ns, and one into the ring domain at most three ring cycles.
+
+Edge N below is the ring edge on which the client samples a request slot that
+it takes as a weight access, which is a read or the write of the last lane.
+While the pixel path does not read the weight macros, the access proceeds as
+follows.
+
+- The client raises its request on edge N + 1. A write's OK leaves on the
+  same edge.
+- The pixel side raises its own request to the macros at most 3 ns (three
+  ``pix_clk`` cycles) later and is granted in the next cycle. The macros are
+  therefore accessed at most four ``pix_clk`` cycles after edge N + 1.
+- The acknowledge rises on the grant edge for a write, and one ``pix_clk``
+  cycle later for a read, once the lane is held. The client sees it at most
+  three ring cycles later, drops its request and loads the read lane.
+- The pixel side drops the acknowledge at most 3 ns after the request falls,
+  and the client sees that at most three ring cycles later. A write's pending
+  flag clears on that edge.
+
+A grant is never given in two cycles in a row. This never delays a ring
+access, because the pixel side requests again only after the handshake of
+the previous access has ended.
+
+=================================================== ==========================================
+event                                               at the latest
+=================================================== ==========================================
+weight macros accessed                              four ``pix_clk`` cycles after edge N + 1,
+                                                    before edge N + 3
+client sees the acknowledge and drops its request   edge N + 5
+read response driven on ``ring_out``                edge N + 6, if the slot sampled on
+                                                    edge N + 5 is empty, or else in the next
+                                                    empty slot
+handshake ended: MEMORY reads 0, and the next       edge N + 8, for the slot sampled on that
+memory access is taken                              edge, once a read's response has left
+=================================================== ==========================================
+
+When the pixel path reads, the grant waits for the first cycle without a
+read (see Memory accesses), and every later event moves by that wait, rounded
+up to whole ring cycles.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -319,6 +376,26 @@ or a STATUS write, carries the committed copy, so it brings the defaults to
 the pixel domain unless the registers have been written and committed since
 the reset.
 
+A memory access that the client has taken but that has not yet reached its
+macros is said to wait. Each reset alone acts on a waiting access as follows,
+in both releases.
+
+- Pixel-domain reset. No grant is given from the third edge after
+  ``pix_rst_n`` falls until the sixth edge after it rises, and the pixel
+  side drops its request to the macros. The client keeps the access. The
+  pixel side requests it again on the fifth edge after the port rises, and
+  the macros are accessed on the sixth, since no output pixel is formed
+  then. The handshake then ends as in Memory
+  handshake timing. A grant on the first or second edge after the fall is an
+  ordinary access, which can be made a second time (see Memory accesses).
+- Ring-domain reset. The client drops the access on the third ring edge
+  after ``ring_rst_n`` falls. The pixel side keeps its request until it sees
+  the client's request low, so the access can still reach its macros, in a
+  cycle without a pixel read, up to three ``pix_clk`` cycles after that ring
+  edge. A write made then stores the held word, because the staging registers
+  and the held address have no reset. The access is never made after the
+  reset.
+
 Crossings
 ---------
 
@@ -331,12 +408,80 @@ that it is not waiting for. Status bits, the memory read data qualified by
 its acknowledge, and the pixel domain's ready and configuration-valid flags
 cross the other way.
 
+Weight reads in rmsc_eco2
+-------------------------
+
+In ``rmsc_eco2`` a pixel reads its weight word only when its own
+``cnn_enable`` is 1, and the macros stay idle for the other pixels, whose
+residual is 0 in both releases. No output pixel changes. The ``cnn_enable``
+of a pixel is that of the active configuration of its frame. A commit
+therefore changes the reads from the first frame that starts after its
+transfer, and a frame's drain and the last three outputs of its last line
+keep their own frame's setting after the next ``sof``. N and the handshake
+below are those of Memory handshake timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - release 1.0
+     - ``rmsc_eco2``
+   * - pixels that read the weight word
+     - every output pixel that is formed
+     - every output pixel that is formed with ``cnn_enable`` 1
+   * - weight macro reads from the ``sof`` of a CNN-off frame to the next
+       ``sof``
+     - H W, and the ring reads
+     - the ring reads alone, none without ring accesses
+   * - weight access in a CNN-off frame
+     - held off by the frame's reads for at most ``(H + 3) W + 3`` cycles,
+       so the macros are accessed before edge
+       ``N + 3 + ceil(((H + 3) W + 3) / 4)``
+     - the handshake alone: macros accessed before edge N + 3, handshake
+       ended by edge N + 8
+   * - weight access in blanking or with no frame open
+     - the handshake alone
+     - unchanged
+   * - weight access in a CNN-on frame
+     - held off by the frame's reads for at most ``(H + 3) W + 3`` cycles,
+       so the macros are accessed before edge
+       ``N + 3 + ceil(((H + 3) W + 3) / 4)``
+     - unchanged
+   * - weight access and pixel-path read in one cycle
+     - never, the pixel path reads first
+     - unchanged
+   * - waiting access at a reset of one domain
+     - as given in Resets
+     - unchanged
+
+The ring reads in the row on macro reads are counted where they reach the
+macros, one read in each weight macro for each (see Memory accesses). A ring
+read reaches the macros before the third ring edge after its slot was
+sampled, so a read sampled just before a ``sof`` can fall after it. The count holds when the
+blanking of Pixel streams is kept. With less, down to the shortest gap after
+which a ``sof`` still starts a frame normally, the last three outputs of a
+CNN-on frame can read after the next frame's ``sof``.
+
+In a CNN-off frame and in blanking the pixel side is granted in the cycle
+after it raises its request. If the first output pixel of a CNN-on frame is
+formed in that cycle, the pixel path keeps priority. The pixel reads the word
+as it stands, and the ring access takes the next cycle without a pixel read.
+With back-to-back lines that cycle comes only after the frame's last output
+is formed, so the access then waits as in a CNN-on frame. A CNN-on frame
+forms its first output while its fourth line arrives, so an access that
+reaches the pixel side earlier in that frame is not held off.
+
+A commit that clears ``cnn_enable`` does not release an access that waits in
+a CNN-on frame. The access waits for that frame's reads to end, as in
+release 1.0.
+
 Known limitations
 -----------------
 
 A reading of the RTL against this document found the following behaviour.
-It is documented as the RTL has it, and none of it is changed after the RTL
-freeze.
+It is documented as the RTL has it. Release 1.0 keeps every item, and
+``rmsc_eco2`` removes only the one on weight reads with ``cnn_enable`` at 0.
 
 - After a ring-only reset the committed copy holds the defaults while the
   pixel domain keeps its configuration, so the next STATUS clear moves the
@@ -347,10 +492,13 @@ freeze.
 - A memory read's response waits for an empty incoming slot. On a ring that
   never has one it waits without bound, and later memory accesses are
   answered retry meanwhile.
-- Weights are read for every formed pixel, also with ``cnn_enable`` at 0.
-  This costs power and holds off ring weight accesses for most of a frame.
+- In release 1.0 weights are read for every formed pixel, also with
+  ``cnn_enable`` at 0. This costs power and holds off ring weight accesses
+  for most of a frame. ``rmsc_eco2`` reads them only for pixels with
+  ``cnn_enable`` 1 (see Weight reads in rmsc_eco2).
 - The stated weight-access wait of (H+3)W+3 cycles is looser than the RTL's
-  read stretch of H x W cycles. The testbench checks the stated bound.
+  read stretch of H x W cycles. The testbench checks the stated bound. In
+  ``rmsc_eco2`` this applies to CNN-on frames.
 - Slots sampled on the first one or two edges after ``ring_rst_n`` falls can
   still change the staging registers or write a macro, while their response
   is lost in the reset.
@@ -363,3 +511,8 @@ freeze.
 - A read response can leave before its handshake has ended, so a memory
   access in the next one or two ring cycles is answered retry although
   MEMORY already reads 0.
+- The pixel side's request to the macros is a register, which falls one
+  cycle after the synchronised request. When a ring reset drops a waiting
+  access, the macros can therefore be accessed in the cycle in which the
+  synchronised request already reads low. No acknowledge follows, and a
+  write stores the held word.

@@ -291,6 +291,11 @@ first line of a frame (rows 0 and 1) and once after every later line end,
 drained lines included. A ring access to a macro takes the first cycle with no
 such read.
 
+The functional ECO ``rmsc_eco2`` reads the weight memory only for pixels
+whose ``cnn_enable`` is set, so the weight macros stay idle in a CNN-off
+frame except for ring accesses. The map reads and release 1.0 are unchanged
+(Lowan-RMSC interface, Weight reads in rmsc_eco2).
+
 Clocks and resets
 -----------------
 
