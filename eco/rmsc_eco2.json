@@ -69,7 +69,8 @@
       "+test=defaults",
       "+test=framing",
       "+test=ring",
-      "+test=random +seed=1 +ring_ns=3.993"
+      "+test=random +seed=1 +ring_ns=3.993",
+      "+test=eco2_cnn_off,eco2_ring_off,eco2_cnn_on_next,eco2_commit_wait,eco2_reset_wait +ring_ns=4.013"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,15 +117,15 @@ load_ff = 6
 # for these sizes, so our own behavioural models stand in.
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+model = ["$eco2/src/tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["$eco2/src/tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
+model = ["$eco2/src/tb/macros/fakeram7_128x64.sv"]
 
 # RESETS
 [[crossing]]
