@@ -444,3 +444,108 @@ own counts with it in every idle stretch of the pixel path.
 
 ``scripts/reset_sim.sh`` passes in 12 s. ``scripts/scan_shift_sim.py`` passes
 on a final netlist of 16 chains, the longest of 455 flops (runs/clean_c3.rst).
+
+Functional ECO rmsc_eco2
+------------------------
+
+The ECO's bench is a patch to a copy of ``tb/`` (``eco/rmsc_eco2_bench.patch``),
+which ``make eco2-src`` applies together with the RTL patch to
+build/rmsc_eco2/src. Release 1.0's bench stays as it is. The patch adds three
+things that every run of the copy uses:
+
+- The weight macro models record their latest access, and the bench fails if
+  the two weight macros ever differ in it.
+- For each output pixel of a CNN-on frame, the weight macros must show a read
+  of that pixel's word exactly 10 edges before the pixel leaves (the read is
+  in stage 3 and the output register in stage 13). This is the port-level
+  form of the rule that a pixel read and a ring grant never share a cycle.
+- In the ``eco2_*`` runs, the reads and writes of each weight macro are
+  counted from each ``sof`` to the next. A macro must read once for each
+  pixel that a CNN-on frame forms and once for each ring read, and write once
+  for each ring word written. Ring accesses count in the frame in which they
+  reach the macros. Frames with a pixel reset in them are listed and not
+  judged.
+
+Edge N is the ring edge that samples a weight read or a write's last lane.
+The bench holds each access to the bounds of the Lowan-RMSC interface,
+Memory handshake timing: macros reached before edge N + 3, a read answered
+in the slot sampled on edge N + 5, and MEMORY clear by edge N + 8 after a
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - ``eco2_cnn_off``
+     - CNN-off frames (frame 3 of the ``narrow`` case, 64 x 16) with
+       back-to-back lines and the least blanking, no ring access. No read at
+       either weight macro from one ``sof`` to the next, and every pixel equal
+       to the model. ``+frames=N`` sets the count (4).
+   * - ``eco2_ring_off``
+     - Gain set 1 is loaded with other words first. Over four CNN-off frames,
+       between line 3 and line H - 3, all 16 words of set 1 are written and 32
+       lanes read back, each access within the bounds, the data equal to what
+       was written, and each frame's macro reads equal to the ring reads taken.
+   * - ``eco2_cnn_on_next``
+     - The next frame has the CNN on with gain set 1, and every pixel equals
+       the model. The old words of set 1 would give other pixels.
+   * - ``eco2_commit_wait``
+     - Five rounds. A COMMIT that turns the CNN on leaves in the slot behind a
+       weight write's last lane, and a second write sampled before the next
+       ``sof`` reaches the macros after it. In the CNN-on frame a ring access
+       is timed to be ready on the edge of the first CNN-on read, one edge
+       before it or one after. The first pixel keeps its read, and the access
+       takes the next free edge, which with no gap after that pixel is after
+       the frame's last read. Every word reads back right.
+   * - ``eco2_reset_wait``
+     - Each reset alone in a CNN-off frame. ``pix_rst_n`` falls just before the
+       grant of a waiting write: no weight access from the third edge after
+       the fall to the fifth after the rise, and the write made once, on the
+       sixth. A read on the first ring edge after the pixel domain leaves
+       reset is answered retry and is taken six ring cycles later.
+       ``ring_rst_n`` falls just after a last lane is sampled: the write
+       reaches the macros once before the client drops it and is never made
+       again, and a read on the first accepted edge after the reset is taken
+       at once.
+
+The sign-off command runs the five as one entry of the ``bench`` table in
+``eco/rmsc_eco2.json``, because it takes at most 12 entries and release 1.0
+has 11. Each run prints its own result line.
+
+On the patched copy every run passes, release 1.0's eleven included, with
+4.3 s of simulation against the budget of 40 s (``signoff run
+signoff/rmsc_eco2.toml --only design,bench``). The worst figures, at a ring
+period of 4.014 ns:
+
+==================================== ============== ================
+figure                               measured       bound
+==================================== ============== ================
+macros reached after edge N          1.981 ring     before edge N + 3
+                                     cycles
+read answered                        5 ring cycles  5
+MEMORY clear after a last lane       7 ring cycles  8
+==================================== ============== ================
+
+No access was answered retry. At seven ring periods from 3.983 to 4.027 ns
+the list also passed, with the latest macro access 2.003 ring cycles after
+edge N at 3.987 ns. The wait of 8 ring cycles after a write was never seen.
+
+Coverage and mutants on the patched copy equal release 1.0's: 812 of 812
+lines and 301 of 302 branches, 30 of 30 mutants caught over all modules and
+19 of 20 in control logic, with survivor 104 as above. The draw hit none of
+the changed lines, so two mutants of them were built by hand. Blocking the
+grant on ``s3_valid`` alone fails ``eco2_ring_off`` (accesses about 256 ring
+cycles late), and removing the pixel-read term from the grant fails
+``eco2_commit_wait`` (the first pixel takes the ring's word).
+
+The bench patch on release 1.0's RTL fails, as it must: ``eco2_cnn_off``
+counts 1024 reads at each weight macro between the ``sof`` edges 162 and 1409
+where it expects none, and the list fails 1,259 checks, with only
+``eco2_cnn_on_next`` passing.
+
+Not covered: a CNN-off frame 4096 pixels wide (the frames are 64 wide), a
+commit that turns the CNN off while an access waits in a CNN-on frame, a ring
+reset with a read waiting, and CNN-off frames with gaps, foreign ring
+traffic or the flag map.
