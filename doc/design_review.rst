@@ -20,7 +20,7 @@ without an error. For C4, a memory access can still be answered retry for up
 to two ring cycles after MEMORY reads 0.
 
 Each fault has a test or run that covers it. The bench runs are described in
-the test plan (doc/verification.rst).
+the Runs section of Lowan-RMSC verification.
 
 Findings
 --------
@@ -177,3 +177,101 @@ Findings
        clients between sender and itself.
      - Bench run ``ring``: own responses leave with hop 0, forwarded responses
        with hop plus 1.
+
+Review of the rmsc_eco2 change
+------------------------------
+
+After release 1.0 the weight memory was made idle in CNN-off frames, as the
+functional ECO ``rmsc_eco2`` on the signed-off ``rmsc_eco`` database. Its
+plan was reviewed against the requirements and the released RTL, bench and
+ECO notes, in ordinary operation, at limits and mode changes, and against
+the budgets and the ECO method.
+
+No fault was found in the RTL change itself. CNN-on frames are unchanged
+cycle for cycle, a ring access and a pixel read never reach the weight
+macros in the same cycle, resets act as in release 1.0, the qualified
+crossing is kept, and equivalence can match register by register. The
+interface specification gives this behaviour (Weight reads in rmsc_eco2,
+Memory handshake timing and Resets). Besides the runs in the table, three
+runs of the patched bench cover it. The bench patch
+(eco/rmsc_eco2_bench.patch) is applied with the RTL patch to the copy that
+signoff/rmsc_eco2.toml runs.
+
+- ``eco2_cnn_on_next``: the CNN-on frame after the CNN-off frames in which
+  gain set 1 was rewritten. Every pixel equals the model on the new words.
+- ``eco2_commit_wait``: a commit that turns the CNN on, with a weight access
+  ready on the edge of the first CNN-on read, one edge before it or one after.
+  The pixel reads first, and the access takes the next free cycle.
+- ``eco2_reset_wait``: each reset alone with a weight access waiting in a
+  CNN-off frame, and a memory access on the first accepted edge after each
+  reset.
+
+The runs and their results are given in Lowan-RMSC verification, Functional
+ECO rmsc_eco2.
+
+Four faults in the method and the targets were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - medium
+     - Repair by sizing grows a cell in place, and the legaliser moves a grown
+       cell that has no free site beside it. The kit-update ECO moved two
+       flip-flops by one site in this way. A target of no start cell moved
+       then fails, and replacing the edited gate by a wider one fails it too.
+     - The edit only adds cells. One AND2 of ``s3_valid`` and
+       ``s3_cnn_enable`` drives the pins that ``s3_valid`` drove in the
+       weight chip enable and the grant. Repair uses threshold-voltage swaps
+       and buffers, and sizes a cell only where the larger cell fits without
+       moving a neighbour.
+     - Sign-off's ``[frozen]`` comparison with placement kept (goal
+       ``eco2_cells_moved``, at most 0), and the ECO's own cells-in-place
+       check (``make check-eco2``), both on the routed ``rmsc_eco2``.
+   * - E2
+     - medium
+     - Sign-off counts each macro at its fixed power, and its workload has
+       the CNN on in every frame. Its power figure therefore cannot change
+       with this ECO, the bench's activity has no CNN-off cycle, and a stated
+       saving of 12 mW would rest on no run.
+     - The macros' part is estimated as 12 mW times the share of a CNN-off
+       frame's cycles that used to read, with that assumption written down.
+       The logic's part comes from the activity of a CNN-off bench run on
+       both databases.
+     - Power runs of ``rmsc_eco`` and ``rmsc_eco2`` on the activity of a
+       CNN-off bench run, recorded with the activity's source beside the
+       estimate (runs/, power on CNN-off activity).
+   * - E3
+     - low
+     - The macro models count every enabled read, ring reads included. The
+       ``random`` run makes ring weight reads during CNN-off frames, which
+       the ECO grants at once, so a raw count of zero fails on a correct
+       design. The existing count checks judge only idle stretches of the
+       pixel path.
+     - In a CNN-off frame the weight reads must equal the ring reads that
+       reach the macros, counted from its ``sof`` to the next (zero without
+       ring accesses).
+     - Runs ``eco2_cnn_off`` (CNN-off frames, no weight read from one
+       ``sof`` to the next) and ``eco2_ring_off`` (ring weight writes and
+       reads in the middle of a CNN-off frame, each within the bound of the
+       interface specification, weight reads equal to the ring reads) of the
+       patched bench, with a count checkpoint at each ``sof``.
+   * - E4
+     - low
+     - The kit update's incremental route changed the wires of 593 nets for
+       318 edited ones, so the edited nets are not the only ones routed
+       again, and timing taken in the editing session misses the
+       neighbours.
+     - The rerouted-net count is expected to exceed the edited nets. Timing
+       before and after is taken on the routed and extracted ECO, as the kit
+       update's fix stage does.
+     - The ECO's timing table at SS, TT and FF in ``func`` and ``shift``,
+       before the change and on the routed and extracted ``rmsc_eco2``
+       (``make eco2-timing``), and sign-off's ``nets_rerouted`` (goal
+       ``eco_nets_rerouted``) beside the count of edited nets.
