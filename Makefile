@@ -116,6 +116,7 @@ test-function: kit-update
 	$(MAKE) reset-sim
 	$(MAKE) eco2-src
 	signoff run signoff/$(BLOCK)_eco2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco2_function
+	$(MAKE) reset-sim-eco2
 
 test-layout: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
@@ -146,7 +147,7 @@ signoff: finish
 	for target in eco-kit-timing scan-sim-eco clock-report-eco views-eco; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
 	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff $(BLOCK)_eco2" >> $(SIGNOFF_FAILED)
-	for target in eco2-timing scan-sim-eco2 clock-report-eco2 views-eco2; do \
+	for target in eco2-timing reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -274,7 +275,7 @@ eco2-synth: eco2-src
 ECO2_ENV = env START_DB=$(START_DIR)/6_final.odb START_SPEF=$(START_DIR)/6_final.spef KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 START_DIR ?= $(ECO_DIR)
 
-.PHONY: eco2 eco2-stages eco2-timing check-eco2 signoff-eco2 scan-sim-eco2 clock-report-eco2 views-eco2
+.PHONY: eco2 eco2-stages eco2-timing check-eco2 signoff-eco2 reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2
 
 eco2: eco-kit eco2-synth
 	@mkdir -p $(ECO2_DIR)
@@ -314,6 +315,10 @@ signoff-eco2: eco2
 	  | tee $(SIGNOFF_OUT)/$(BLOCK)_eco2.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_eco2.status
 	$(MAKE) check-eco2
 	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_eco2.status)
+
+# The four-state reset simulation of the patched RTL.
+reset-sim-eco2: eco2-src
+	RESET_SIM_DIR=$(ECO2_DIR)/reset_sim RTL_FILES="$(shell jq -r '.files | join(" ")' eco/$(BLOCK)_eco2.json)" scripts/reset_sim.sh
 
 scan-sim-eco2: eco2
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO2_DIR)/6_final.v --chains $(ECO2_DIR)/scan_chains.txt --work $(ECO2_DIR)/scan_shift

@@ -325,3 +325,130 @@ clock-pin slew 37.0 ps at TT). The ECO made no edit on the clock tree, and
 the raised capacitance made the arrivals at SS up to 7.3 ps later. ``make
 views-eco`` wrote the views into build/rmsc_eco/views/; they are not
 committed and were not read back into a parent.
+
+Functional ECO: weight memory idle in CNN-off frames
+----------------------------------------------------
+
+Release 1.0 reads both weight macros for every formed pixel, also in a
+CNN-off frame, where the word is unused. We change this as a functional ECO
+on the signed-off ``rmsc_eco`` database and sign the result off as
+``rmsc_eco2`` (signoff/rmsc_eco2.toml). The kit update stays in force: no
+banned cell, and M1 to M4 capacitance raised by 10% in every extraction.
+rtl/ and tb/ stay as released. The change is the patch
+``eco/rmsc_eco2_rtl.patch`` (in ``rmsc_cnn``, the weight chip enable and the
+grant's block term take ``s3_valid & s3_cnn_enable`` in place of
+``s3_valid``), and ``eco/rmsc_eco2_bench.patch`` adds the bench runs. ``make
+eco2-src`` applies both to a copy in build/rmsc_eco2/src, and ``make
+eco2-synth`` synthesises the patched RTL with the unchanged synthesis script
+into build/rmsc_eco2/synth/, which is sign-off's reference for equivalence.
+
+``make eco2`` builds the ECO into build/rmsc_eco2/ from build/rmsc_eco/,
+which it only reads:
+
+- ``eco2_edit`` (``eco/eco2_edit.tcl``) reads the start database with its
+  own extraction, finds the ``s3_valid`` and ``s3_cnn_enable`` registers, and
+  follows the ``s3_valid`` net through its buffers to the gates that read it.
+  A gate whose fan-out reaches only the weight macros, the grant register and
+  the ring client moves to the qualified net, and a gate that also feeds
+  other registers is cloned, the clone taking the qualified net and the
+  weight-side loads. Both registers drive their nets from QN, so the
+  qualified net is an OR2 of the two inverted outputs. New cells are
+  legalised into free sites with every start cell locked. Setup would be
+  repaired by threshold-voltage swaps and buffers only, and hold by buffers,
+  in both modes. The stage stops if a start cell moved, changed outline or
+  was removed.
+- ``kit_route``, ``kit_fix`` and ``kit_finish`` then run as for the kit
+  update: the changed nets are routed in detail, the routed ECO is extracted
+  with the raised rules and mended by threshold-voltage swaps only, and the
+  finished database, netlist, LEF, GDS and SPEF are written.
+
+``make eco2-timing`` times ``rmsc_eco`` (before) and the routed and extracted
+``rmsc_eco2`` (after) at SS, TT and FF in both modes, one corner and mode per
+session. ``make check-eco2`` runs the kit update's checks with every start
+cell required in place.
+
+The edit's logic was tried first on the placed database of the same build
+(build/rmsc/3_place.odb). There the weight-side loads sat on two nets of the
+``s3_valid`` buffer tree, so the gate reads the register's own net, and
+synthesis had shared one NAND2 (``s3_valid | ~pix_rst_n``) between the grant
+and the enable of the stage-4 window clock gate, which the stage clones.
+Sign-off's ``equiv`` then passed on the edited placed database against the
+patched synthesis, and failed on the unedited one, so the check sees the
+change.
+
+Changes in run clean_c8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO ran on the ``rmsc_eco`` database of run clean_c8 (runs/clean_c8.rst),
+which equals clean_c7's in every sign-off figure.
+
+============================================ =====================================
+change                                       count
+============================================ =====================================
+cells added                                  2 (``eco2_pixel_read``, OR2x2 LVT;
+                                             ``eco2_clone_0``, NAND2x1p5 SLVT, the
+                                             clone of ``_086604_``)
+cells removed, resized or moved              0
+threshold-voltage swaps                      0 (in the edit and in ``kit_fix``)
+hold and setup buffers                       0 (no miss in either mode)
+pins moved to the new nets                   2 (``_107780_/A``, a NAND2 of the
+                                             chip enable, and ``_086605_/C``, an
+                                             OR3 of the grant)
+nets with changed pins                       7 (5 wires removed, 2 new nets)
+nets whose wires differ (sign-off)           106
+============================================ =====================================
+
+The clone keeps the master of the gate that it copies, which is SLVT, so the
+SLVT share stays at 0.33%. Worst slack in the editing session, in ps, both
+corners loaded, then the routed ECO on its own extraction:
+
+====================================== ======== ======== ======== ========
+step                                   SS setup SS hold  FF setup FF hold
+====================================== ======== ======== ======== ========
+start database (``rmsc_eco``)          +16.3    +13.6    +363.1   +5.2
+after the edit                         +16.3    +13.6    +363.1   +5.2
+shift mode, after its hold repair      +216.8   +13.6    +532.8   +5.2
+routed ECO, extracted (``kit_fix``)    +14.7    +13.0    +363.7   +5.6
+====================================== ======== ======== ======== ========
+
+The edit reached none of the worst paths, so nothing was repaired. On the
+finished database the paths through the two new gates have +98.1 ps of setup
+at SS (to a weight macro's write data, through the grant) and +200.5 ps of
+hold. The route of the changed nets rewired 106 nets, against the 7 whose
+pins changed, and the worst SS setup read 1.6 ps lower on the routed ECO
+than in the session. Which rewired net caused that was not traced. The route
+ended clean after four passes (257, 156, 155 and 0
+violations), 1,736 s at a peak of 26.7 GB, as long as the kit update's route
+of 318 nets, because the router's first pass walks the whole die.
+
+``make eco2-timing``, one corner and mode per session, ``rmsc_eco`` before
+and the routed and extracted ``rmsc_eco2`` after, in ps:
+
+====== ====== ================== ================= ===========
+mode   corner setup before/after hold before/after slew misses
+====== ====== ================== ================= ===========
+func   SS     +16.3 / +14.7      +13.6 / +13.0     0 / 0
+func   TT     +245.9 / +246.4    +10.5 / +10.1     0 / 0
+func   FF     +363.1 / +363.7    +5.2 / +5.6       0 / 0
+shift  SS     +216.8 / +216.8    +13.6 / +13.0     0 / 0
+shift  TT     +421.4 / +421.4    +10.5 / +10.1     0 / 0
+shift  FF     +532.8 / +532.8    +5.2 / +5.6       0 / 0
+====== ====== ================== ================= ===========
+
+Sign-off of ``rmsc_eco2`` (``signoff run signoff/rmsc_eco2.toml -j 8
+--record`` in run clean_c8) ended SIGNOFF PASS with 29 checks passed. Its
+setup and hold equal the table (SS setup +14.74 ps, FF hold +5.57 ps).
+``frozen`` found no change to ports, pins, pin order, outline, placement or
+clock tree, and sign-off counts 2 cells changed, none moved, and 106 nets
+whose wires differ. ``equiv`` proved the finished netlist equal to the
+patched RTL's synthesis (58,185 cells), and the bench passed with the five
+runs of the ECO. Sign-off's power figure, 109.95 mW, equals that of
+``rmsc_eco``, because its workload keeps the CNN on and each macro counts
+at its fixed figure. The saving in CNN-off frames is estimated in
+runs/power_activity.rst.
+
+Our own checks passed: ``make check-eco2`` (no banned cell, 65,788 of 65,788
+start cells at their place, every macro in its place and orientation, SLVT
+0.33%), the scan shift simulation, and the clock report. ``make views-eco2``
+wrote the views into build/rmsc_eco2/views/. They are not committed and
+were not read back into a parent.

@@ -85,6 +85,13 @@ clean_c7 kit ECO    3        kit eco    +15.5    0        +5.6      n/a   n/a   
 clean_c7 kit ECO    3        kit route  n/a      n/a      n/a       n/a   0         n/a
 clean_c7 kit ECO    3        kit fix    +16.3    0        +5.2      n/a   0         not recorded
 clean_c7 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
+clean_c8            3        finished   +30.2    0        +4.4      0     0         8,170
+clean_c8            3        sign-off   +30.2    0        +4.4      n/a   0         8,183 (sign-off)
+clean_c8 kit ECO    3        kit fix    +16.3    0        +5.2      n/a   0         not recorded
+clean_c8 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
+clean_c8 eco2       3        eco2 edit  +16.3    0        +5.2      n/a   n/a       not recorded
+clean_c8 eco2       3        kit fix    +14.7    0        +5.6      n/a   0         not recorded
+clean_c8 eco2       3        sign-off   +14.7    0        +5.6      n/a   0         8,181 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -146,3 +153,10 @@ from an empty build folder at commit 742a60f, the flow of feed_trial with
 the ECO stage's setup swaps taken 5 ps beyond the frozen setup target. Its
 stages from the tree on repeated feed_trial's figures, and both levels
 ended SIGNOFF PASS with every own check passing, the clock report included.
+
+clean_c8.rst records the build of all three levels on a new machine from
+an empty build folder: ``rmsc`` and ``rmsc_eco`` with release 1.0's flow,
+whose sign-off figures equal clean_c7's to the last digit, and the
+functional ECO ``rmsc_eco2`` on them (eco/eco2_edit.tcl, commit 46da0df).
+Its eco2 edit row is the editing session, before the route of the changed
+nets. All three levels ended SIGNOFF PASS.

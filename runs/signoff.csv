@@ -32,3 +32,23 @@ rmsc_eco,setup_slack_ns,0.016323
 rmsc_eco,synth_cells,58346
 rmsc_eco,timed_endpoints,32349
 rmsc_eco,wire_length_um,554891
+rmsc_eco2,bench_cnn_off_from_ns,161.5
+rmsc_eco2,bench_cnn_off_to_ns,5117.5
+rmsc_eco2,bench_latency_margin_cycles,2
+rmsc_eco2,bench_pixels_per_kilocycle,1000
+rmsc_eco2,cell_area_um2,8181.49
+rmsc_eco2,core_area_um2,41419.6
+rmsc_eco2,die_area_um2,42358
+rmsc_eco2,eco2_cells_moved,0
+rmsc_eco2,eco_cells_changed,2
+rmsc_eco2,eco_nets_rerouted,106
+rmsc_eco2,excepted_endpoints,2908
+rmsc_eco2,exceptions,17
+rmsc_eco2,hold_slack_ns,0.005569
+rmsc_eco2,max_delays_ns,1
+rmsc_eco2,period_ns,1
+rmsc_eco2,power_mw,109.948
+rmsc_eco2,setup_slack_ns,0.014742
+rmsc_eco2,synth_cells,58185
+rmsc_eco2,timed_endpoints,32349
+rmsc_eco2,wire_length_um,555048
