@@ -233,7 +233,11 @@ Four faults in the method and the targets were found and fixed in the plan.
        moving a neighbour.
      - Sign-off's ``[frozen]`` comparison with placement kept (goal
        ``eco2_cells_moved``, at most 0), and the ECO's own cells-in-place
-       check (``make check-eco2``), both on the routed ``rmsc_eco2``.
+       check (``make check-eco2``), both on the routed ``rmsc_eco2``. Run
+       clean_c8: both pass, 0 cells moved and 65,788 of 65,788 in place.
+       The edit added an OR2 (both registers drive QN) and a clone of one
+       NAND2 that the grant shares with a clock-gate enable, and resized
+       nothing.
    * - E2
      - medium
      - Sign-off counts each macro at its fixed power, and its workload has
@@ -261,7 +265,8 @@ Four faults in the method and the targets were found and fixed in the plan.
        ``sof`` to the next) and ``eco2_ring_off`` (ring weight writes and
        reads in the middle of a CNN-off frame, each within the bound of the
        interface specification, weight reads equal to the ring reads) of the
-       patched bench, with a count checkpoint at each ``sof``.
+       patched bench, with a count checkpoint at each ``sof``. Both pass
+       in run clean_c8's sign-off and fail on release 1.0's RTL.
    * - E4
      - low
      - The kit update's incremental route changed the wires of 593 nets for
@@ -274,4 +279,7 @@ Four faults in the method and the targets were found and fixed in the plan.
      - The ECO's timing table at SS, TT and FF in ``func`` and ``shift``,
        before the change and on the routed and extracted ``rmsc_eco2``
        (``make eco2-timing``), and sign-off's ``nets_rerouted`` (goal
-       ``eco_nets_rerouted``) beside the count of edited nets.
+       ``eco_nets_rerouted``) beside the count of edited nets. Run
+       clean_c8: 106 nets rerouted for 7 edited, and SS setup +14.7 ps on
+       the routed ECO against +16.3 ps in the session (Kit-update ECO,
+       Functional ECO).

@@ -14,7 +14,8 @@ run clean_c3; the outline, the pin spans and the grid are fixed, and the pins
 of later runs were not compared with it pin by pin. The clock, drop and power
 figures come from run clean_c7, the build from a clean checkout whose
 frozen database and kit-update ECO both ended SIGNOFF PASS and which is
-release 1.0.
+release 1.0. Run clean_c8 rebuilt both to the same figures and added the
+functional ECO ``rmsc_eco2`` (release 1.1).
 
 Outline
 -------
@@ -415,7 +416,7 @@ depend on orientation.
 Hand-off views
 --------------
 
-Both databases are handed over with the same set of views. ``make views``
+Every database is handed over with the same set of views. ``make views``
 writes those of the frozen database to ``build/rmsc/views/``, after ``make
 finish``. ``make views-eco`` writes those of the kit-update ECO database to
 ``build/rmsc_eco/views/``, after ``make eco-kit``. Both run
@@ -493,11 +494,41 @@ parent's floorplan and its routing to the block are therefore the same for
 the two databases. Only the layout inside, the netlist, the parasitics and
 the timing models change.
 
+Functional ECO rmsc_eco2
+------------------------
+
+``rmsc_eco2`` is the kit-update database with one functional change: the
+weight macros are read only for pixels whose ``cnn_enable`` is set. For the
+parent nothing changes at the ports. The outline, the pins and their order,
+the macros, the grid and the clock tree are those of ``rmsc_eco``, which
+sign-off's ``frozen`` check confirms (run clean_c8), so the parent's
+floorplan, routing and clock balancing stay as they are. ``make views-eco2``
+writes its views to ``build/rmsc_eco2/views/``, the same set as above with
+the kit update's extraction. The scan chains are those of ``rmsc_eco``.
+
+Two things change for software and for the power budget.
+
+- A ring weight access in a CNN-off frame, in blanking or with no frame open
+  reaches the macros before the third ring edge after its slot is sampled,
+  and a read is answered in the slot sampled on the fifth (Lowan-RMSC
+  interface, Memory handshake timing). In release 1.0 an access in a CNN-off
+  frame waited for the frame's reads, up to ``(H + 3) W + 3`` pixel cycles.
+  Weights for the next mode can therefore be loaded while CNN-off frames
+  stream. In CNN-on frames the wait is unchanged.
+- The weight macros are idle in CNN-off frames, apart from ring accesses.
+  Sign-off's power figure does not show this (109.95 mW on both ECO
+  databases), because its workload keeps the CNN on and each macro counts at
+  its fixed figure. The estimate of the saving and the activity it rests on
+  are in runs/power_activity.rst.
+
+Worst slack in sign-off (run clean_c8) is +14.7 ps of setup at SS and
++5.6 ps of hold at FF, in both modes.
+
 Open items
 ----------
 
-Run clean_c7 ended SIGNOFF PASS for both databases, every own check passed,
-and ``signoff/pending`` is empty. The lowest hold slack inside the frozen
+Run clean_c8 ended SIGNOFF PASS for all three databases, every own check
+passed, and ``signoff/pending`` is empty. The lowest hold slack inside the frozen
 database is +4.4 ps at FF (+5.2 ps on the ECO database), on the address pin
 of the phase-detect macro. Hold inside a block can read a few ps worse in a
 parent's flat timing than in the block alone, so the parent should time

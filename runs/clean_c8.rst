@@ -95,6 +95,24 @@ four-state simulation of the patched copy (``make reset-sim-eco2``, added
 to ``make signoff`` and the CI test after the run) passed on its own
 afterwards, with 1,742 pixel and 431 ring edges checked.
 
+Release
+-------
+
+With the record, runs/signoff.csv and the ECO's picture committed
+(aff689b), the release bars ran on the three configurations in a clean clone
+at that commit, 4 jobs each, side by side, each into a folder of its own
+outside the build folder. All three judged ``record`` against the committed
+figures and ended::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal those of the ``make signoff`` run above. Commit aff689b
+is release 1.1. ``.ci/run`` passed at the same commit in a fresh clone with
+an empty home folder and an empty build folder, in 18 minutes 44 seconds
+while the three release runs shared the machine.
+
 Open and unchecked
 ------------------
 

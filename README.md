@@ -14,7 +14,9 @@ The block is one flat ASAP7 design with 11 fakeram macros and 58,346 standard
 cells at synthesis (`CNN_CHANNELS` = 3), on a fixed die of 291.06 x 145.53 um.
 It is built by our own Tcl flow on OpenROAD and Yosys and judged by the
 installed `signoff` command. After the first sign-off the kit was updated, and
-the update is taken as an ECO on the frozen database (`rmsc_eco`).
+the update is taken as an ECO on the frozen database (`rmsc_eco`). A
+functional ECO on that database then leaves the weight macros idle in CNN-off
+frames (`rmsc_eco2`).
 
 ![routed layout](runs/rmsc_final.png)
 
@@ -22,44 +24,56 @@ The picture shows the finished block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
-Both databases are **signed off**, and this is **release 1.0**. Run
-clean_c7 (runs/clean_c7.rst) built both from an empty build folder in the
-project's own checkout at commit 742a60f with one `make signoff
-SIGNOFF_FLAGS=--record`: the frozen database `rmsc` ended SIGNOFF PASS with
-28 checks passed and `lock` judged, the kit-update ECO `rmsc_eco` on it
-SIGNOFF PASS with 29 checks passed, and every own check passed on both
-(floorplan check, scan shift simulation, four-state reset simulation, clock
-report, ECO checks, views). `signoff run signoff/rmsc.toml --release` and
-`signoff run signoff/rmsc_eco.toml --release`, each with its own `--out`,
-then ran at commit f144266, which adds only the run's record, the renewed
-runs/signoff.csv and the layout pictures to 742a60f, and ended SIGNOFF PASS
-with 29 and 30 checks passed and `record` judged. **Release 1.0 is commit
-f144266** (tag `v1.0`); signoff/pending is empty.
+All three databases are **signed off**, and this is **release 1.1**. Run
+clean_c8 (runs/clean_c8.rst) built them from one build folder that started
+empty on a new machine: `make eco-kit` at commit 84ce736 built `rmsc` and
+`rmsc_eco` with release 1.0's flow, and one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone at commit 46da0df, inside the
+project's folder so that `lock` is judged, found those stages up to date by
+content, built `rmsc_eco2` and judged all three levels. `rmsc` ended SIGNOFF
+PASS with 28 checks passed, `rmsc_eco` and `rmsc_eco2` with 29 each, and
+every own check passed on all three. `signoff run signoff/NAME.toml
+--release`, each configuration with its own `--out`, then ran at commit
+aff689b, which adds the run's record, the renewed runs/signoff.csv and the
+ECO's layout picture, and ended SIGNOFF PASS for all three with `record`
+judged. **Release 1.1 is commit aff689b**; signoff/pending is empty.
+
+Release 1.0 is commit f144266 (runs/clean_c7.rst). It stays buildable and
+signed off as it was: rtl/ and tb/ are those of release 1.0, and the
+functional ECO is a set of patches in eco/ that make applies to a copy. Run
+clean_c8 rebuilt `rmsc` and `rmsc_eco` to release 1.0's sign-off figures,
+digit for digit.
 
 ## Targets and results
 
-Every figure comes from run clean_c7 at commit 742a60f: `rmsc` from its
-sign-off (runs/clean_c7.rst), `rmsc_eco` from the sign-off of the ECO on
-that database (doc/eco.rst), unless the row names another source.
+Every figure comes from run clean_c8 (runs/clean_c8.rst): `rmsc` and
+`rmsc_eco` built at commit 84ce736 and signed off at commit 46da0df,
+`rmsc_eco2` built and signed off at 46da0df, each from its sign-off unless
+the row names another source. The figures of `rmsc` and `rmsc_eco` equal
+those of run clean_c7 (release 1.0) to the last digit. The ECOs' own figures
+are in doc/eco.rst.
 
-| target | limit | `rmsc` (clean_c7) | `rmsc_eco` (clean_c7) |
-|---|---|---|---|
-| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) |
-| frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | |
-| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,616 ps (flow, finished) |
-| hold, every corner and mode, 8 ps uncertainty | >= 0 | +4.4 ps at FF, +7.4 ps at TT, +10.2 ps at SS, both modes | +5.2 ps at FF, +10.5 ps at TT, +13.6 ps at SS, both modes |
-| clock-pin slew at TT | 60 ps | 36.9 ps (own clock report) | 37.0 ps (own clock report) |
-| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.9 ps of 320) | no miss (worst slew 286.9 ps of 320) |
-| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 |
-| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
-| SLVT share | at most 28% | 0.3% of 71,053 cells (own floorplan check) | 0.33% of 65,788 standard cells (own ECO check) |
-| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) |
-| starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% |
-| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW |
-| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function |
-| cells kept in place by the ECO | at least 85% | | 65,763 of 65,765 (100.0%); 23 added, 90 resized or swapped in place, 2 moved, 0 removed |
-| banned cells after the ECO | none | | none (own ECO check) |
-| clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps |
+| target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) |
+|---|---|---|---|---|
+| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) | +14.7 ps (from +16.3 ps on `rmsc_eco`) |
+| frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | | |
+| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,616 ps (flow, finished) | +1,617 ps (flow, finished) |
+| hold, every corner and mode, 8 ps uncertainty | >= 0 | +4.4 ps at FF, +7.4 ps at TT, +10.2 ps at SS, both modes | +5.2 ps at FF, +10.5 ps at TT, +13.6 ps at SS, both modes | +5.6 ps at FF, +10.1 ps at TT, +13.0 ps at SS, both modes (`make eco2-timing`) |
+| clock-pin slew at TT | 60 ps | 36.9 ps (own clock report) | 37.0 ps (own clock report) | 37.0 ps (own clock report) |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.9 ps of 320) | no miss (worst slew 286.9 ps) | no miss (worst slew 286.9 ps) |
+| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 | 1000 (patched copy's bench) |
+| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
+| SLVT share | at most 28% | 0.3% of 71,053 cells (own floorplan check) | 0.33% of 65,788 standard cells (own ECO check) | 0.33% of 65,790 (own ECO check) |
+| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) |
+| starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% | 55.6% |
+| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW | 1.14% (8.00 mV) at 109.9 mW, with the CNN on in every frame of the workload |
+| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function | 58,185 at the patched RTL's synthesis |
+| cells kept in place by the kit-update ECO | at least 85% | | 65,763 of 65,765 (100.0%); 2 moved | |
+| start cells moved by the functional ECO | none | | | 0 of 65,788 (sign-off `frozen` placement, own ECO check); 2 cells added, 106 nets rerouted |
+| banned cells after the ECO | none | | none (own ECO check) | none (own ECO check) |
+| weight macro reads in a CNN-off frame | ring reads only | | | 0 with no ring access, equal to the ring reads with them (bench runs `eco2_cnn_off`, `eco2_ring_off`) |
+| weight access in a CNN-off frame | within the handshake bound | | | macros reached within 1.981 ring cycles of the sampling edge, against 2 (bench run `eco2_ring_off`) |
+| clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps | every target met; 62.2, 58.1 and 57.0 ps |
 
 ## Using the repository
 
@@ -73,10 +87,11 @@ The test that CI runs:
     make -j2 test
 
 It runs the bench with coverage and mutants, writes the kit update's files
-with their banned-cell check, checks the locked limits of both sign-off
-configurations, runs the four-state reset simulation, builds the flow
-through placement and runs the early sign-off of the placed database and our
-floorplan check.
+with their banned-cell check, checks the locked limits of the three sign-off
+configurations, runs the four-state reset simulation of release 1.0's RTL,
+applies the functional ECO's patches and runs the patched copy's bench and
+reset simulation, builds the flow through placement and runs the early
+sign-off of the placed database and our floorplan check.
 
 `make synth`, `floorplan`, `place`, `cts`, `groute` (global route and
 repair), `route` (detailed route and fill), `eco` (the timing ECO on the
@@ -93,12 +108,23 @@ database in the stages `kit_extract`, `kit_eco`, `kit_route`, `kit_fix` and
 corner and mode, `make check-eco` runs our own ECO checks and `make
 views-eco` writes the ECO's views.
 
-`make signoff` builds everything that is not up to date and judges both
-levels: the command on `signoff/rmsc.toml`, our floorplan check, the scan
+`make eco2-src` copies rtl/, tb/, model/ and tests/ to build/rmsc_eco2/src
+and applies the functional ECO's patches (eco/rmsc_eco2_rtl.patch,
+eco/rmsc_eco2_bench.patch), `make eco2-synth` synthesises the patched RTL
+with the unchanged script, and `make eco2` builds the functional ECO into
+build/rmsc_eco2/ from the kit-update ECO's database in the stages
+`eco2_edit`, `kit_route`, `kit_fix` and `kit_finish` (doc/eco.rst). `make
+eco2-timing`, `check-eco2`, `reset-sim-eco2`, `scan-sim-eco2`,
+`clock-report-eco2` and `views-eco2` are its timing table and own checks.
+
+`make signoff` builds everything that is not up to date and judges the
+three levels: the command on `signoff/rmsc.toml`, our floorplan check, the scan
 shift simulation, the four-state reset simulation, the clock report
 (insertion, skew and clock-pin slew against the specification's targets) and
-the views, then the same for the ECO with `signoff/rmsc_eco.toml` and
-`make check-eco`. Every check runs even when an earlier one fails, and the
+the views, then the same for the kit-update ECO with `signoff/rmsc_eco.toml`
+and `make check-eco`, and for the functional ECO with
+`signoff/rmsc_eco2.toml`, `make check-eco2` and the patched RTL's reset
+simulation. Every check runs even when an earlier one fails, and the
 failed ones are listed at the end. `make signoff SIGNOFF_FLAGS=--record`
 also renews runs/signoff.csv. The design is flat, so sign-off timing is the
 flat timing.
@@ -110,7 +136,7 @@ flat timing.
 | model/ | the reference model and the generator of tests/cases |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/, blocks/rmsc/ | the Tcl flow and the block's setup, floorplan, clock and ECO files |
-| eco/ | the kit update and its ECO |
+| eco/ | the kit update and its ECO, and the functional ECO (patches, design file, edit stage) |
 | signoff/ | the sign-off configurations and the locked limits |
 | scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO) |
 | doc/ | specification, interface, integration, ECO notes, verification plan, design review |
@@ -118,7 +144,8 @@ flat timing.
 
 The RTL is frozen at commit 2d4a7fb (specification, RTL freeze). One change
 followed, with its reason from the kit-update trial: the stage-4 parity
-copies of commit 0b57ac4.
+copies of commit 0b57ac4. rtl/ is locked since release 1.0, and the
+functional ECO changes a copy only.
 
 ## Open items
 
@@ -137,14 +164,25 @@ copies of commit 0b57ac4.
   bench workload's activity the flow's session reads 8.63 mV (1.37%) at SS
   (runs/ir_drop_c7.rst). The finish stage still uses the default activity,
   since the flow writes no activity file of its own bench yet.
-- Detailed routing takes 49 minutes and 26.4 GB at 8 threads (run
-  clean_c7), and every ECO route walks the whole die again in its first
-  pass (the frozen flow's ECO stage took 30 minutes for 32 changed nets,
-  the kit-update ECO's route 27 minutes for 318).
+- Detailed routing takes 50 minutes and 26.4 GB at 8 threads (run
+  clean_c8), and every ECO route walks the whole die again in its first
+  pass (the frozen flow's ECO stage took 32 minutes for 32 changed nets,
+  the kit-update ECO's route 31 minutes for 318, and the functional ECO's
+  route 29 minutes for 7).
+- The functional ECO's route rewired 106 nets for the 7 whose pins changed,
+  and its worst SS setup read 1.6 ps lower than in the editing session
+  (+14.7 against +16.3 ps); the net behind that was not traced.
+- The CNN-off power saving of `rmsc_eco2` is an estimate, since sign-off
+  counts each macro at a fixed figure on a workload with the CNN on
+  (runs/power_activity.rst).
+- The clean_c8 record is two commands on one build folder, not one: the
+  stages of `rmsc` and `rmsc_eco` were built by `make eco-kit` and reused by
+  the recorded `make signoff` through their content stamps.
 - The lowest hold slack of the frozen database is +4.4 ps at FF, on the
   phase-detect macro's address pin. Hold inside a block can read a few ps
   worse in a parent's flat timing than alone, and the block keeps no
   allowance for that beyond the 8 ps hold uncertainty, so the parent should
   time it flat (doc/integration.rst, Open items).
 - The interface lists known limitations of the RTL found by reading it
-  (doc/interface.rst, Known limitations); none is changed after the freeze.
+  (doc/interface.rst, Known limitations). Release 1.0 keeps all of them, and
+  `rmsc_eco2` removes only the weight reads of CNN-off pixels.
