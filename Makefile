@@ -141,13 +141,13 @@ signoff: finish
 	  | tee $(SIGNOFF_OUT)/$(BLOCK).log || echo "signoff $(BLOCK)" >> $(SIGNOFF_FAILED)
 	CHECK_DB=$(RESULTS_DIR)/6_final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl \
 	  || echo "check-floorplan $(BLOCK)" >> $(SIGNOFF_FAILED)
-	for target in scan-sim reset-sim clock-report views; do \
+	for target in scan-sim reset-sim clock-report views power; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target $(BLOCK)" >> $(SIGNOFF_FAILED); done
 	$(MAKE) --no-print-directory signoff-eco || echo "signoff $(BLOCK)_eco" >> $(SIGNOFF_FAILED)
-	for target in eco-kit-timing scan-sim-eco clock-report-eco views-eco; do \
+	for target in eco-kit-timing scan-sim-eco clock-report-eco views-eco power-eco; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
 	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff $(BLOCK)_eco2" >> $(SIGNOFF_FAILED)
-	for target in eco2-timing reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2; do \
+	for target in eco2-timing reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2 power-eco2; do \
 	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -328,3 +328,49 @@ clock-report-eco2: eco2
 
 views-eco2: eco2
 	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(ECO2_DIR)
+
+# POWER ON THE BENCH'S ACTIVITY
+# The bench runs on a level's final netlist (scripts/activity_sim.py), and
+# its trace of a window of pixel cycles gives the activity for power and
+# static drop at SS (flow/power.tcl). The workload (CNN on) comes from the
+# level's own bench. The CNN-off run is the functional ECO's eco2_cnn_off
+# on every level, so that the levels compare on one stimulus; on the
+# released netlists its frame-span check fails, as expected, on the weight
+# reads that the ECO removes, and only those errors are accepted. The finish
+# stage's own drop figure stays on the default activity.
+POWER_THREADS := 4
+POWER_SCOPE = TOP/rmsc_tb/dut
+BENCH_SOURCE ?= .
+CNN_OFF_SOURCE = $(ECO2_SRC)
+CNN_OFF_ACCEPT ?= read [0-9]+ times between the sofs on pixel edges [0-9]+ and [0-9]+, expected 0 \(0 pixel, 0 ring\)
+
+# The workload's window is one line of its first frame, with an output and a
+# weight read in every cycle; the CNN-off window is two whole frames, from
+# the second frame start to the fourth. The CNN-off run loads no weights, so
+# its weight macros start with pseudo-random words, and the words that the
+# released netlists read carry data as an earlier mode's weights would.
+WORKLOAD_WINDOW = --sof 1 --skip 16384 --cycles 4096
+CNN_OFF_WINDOW = --sof 2 --cycles 2494 --fill-weights
+
+ACTIVITY_DIR = $(RESULTS_DIR)/activity
+ACTIVITY_SIM = $(PYTHON) scripts/activity_sim.py --netlist $(RESULTS_DIR)/6_final.v
+bench_files = $(1)/tb/rmsc_tb.sv $(1)/tb/macros/*.sv $(1)/tests/cases/*/*.hex tests/cells/*.sv scripts/activity_sim.py
+POWER_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(SETUP) flow/extract.tcl flow/power.tcl
+POWER_RUN = THREADS=$(POWER_THREADS) ACTIVITY_SCOPE=$(POWER_SCOPE) $(OPENROAD) -threads $(POWER_THREADS) -no_init -exit flow/power.tcl
+
+.PHONY: power power-eco power-eco2 power-stages
+
+power: finish eco2-src
+	$(MAKE) --no-print-directory power-stages
+
+power-eco: eco-kit eco2-src
+	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(ECO_DIR)
+
+power-eco2: eco2
+	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(ECO2_DIR) BENCH_SOURCE=$(ECO2_SRC) CNN_OFF_ACCEPT=
+
+power-stages:
+	$(call run_stage,activity_workload,$(RESULTS_DIR)/6_final.v $(call bench_files,$(BENCH_SOURCE)),$(ACTIVITY_DIR)/workload/activity.vcd.gz,$(ACTIVITY_SIM) --source $(BENCH_SOURCE) --test workload $(WORKLOAD_WINDOW) --work $(ACTIVITY_DIR)/workload)
+	$(call run_stage,activity_cnn_off,$(RESULTS_DIR)/6_final.v $(call bench_files,$(CNN_OFF_SOURCE)),$(ACTIVITY_DIR)/cnn_off/activity.vcd.gz,$(ACTIVITY_SIM) --source $(CNN_OFF_SOURCE) --test eco2_cnn_off $(CNN_OFF_WINDOW) --accept '$(CNN_OFF_ACCEPT)' --work $(ACTIVITY_DIR)/cnn_off)
+	$(call run_stage,power_workload,$(POWER_INPUTS) $(ACTIVITY_DIR)/workload/activity.vcd.gz,$(RESULTS_DIR)/reports/power_workload_summary.rpt,env ACTIVITY=workload ACTIVITY_VCD=$(ACTIVITY_DIR)/workload/activity.vcd.gz $(POWER_RUN))
+	$(call run_stage,power_cnn_off,$(POWER_INPUTS) $(ACTIVITY_DIR)/cnn_off/activity.vcd.gz,$(RESULTS_DIR)/reports/power_cnn_off_summary.rpt,env ACTIVITY=cnn_off ACTIVITY_VCD=$(ACTIVITY_DIR)/cnn_off/activity.vcd.gz $(POWER_RUN))

@@ -250,7 +250,10 @@ Four faults in the method and the targets were found and fixed in the plan.
        both databases.
      - Power runs of ``rmsc_eco`` and ``rmsc_eco2`` on the activity of a
        CNN-off bench run, recorded with the activity's source beside the
-       estimate (runs/, power on CNN-off activity).
+       estimate (run record, power and static drop on the bench's
+       activity). On the clean_c8 databases the logic's part is 0.18 mW at
+       SS (51.04 against 50.86 mW), and the macros' part is estimated at
+       12 mW x 1,024 / 1,247 = 9.85 mW.
    * - E3
      - low
      - The macro models count every enabled read, ring reads included. The

@@ -158,12 +158,13 @@ functional ECO changes a copy only.
   -15.3 ps in the first attempt, whose repeaters were hold cells. The
   `kit_fix` stage now times the routed ECO before its finish, but it can
   only swap flavours (in clean_c7 the session's +15.5 ps became +16.3 ps).
-- The flow's own static drop estimate (31.3 mV at SS) is four times
-  sign-off's (7.96 mV at TT). The cause is the switching activity: OpenSTA's
-  default activity puts up to 77 uW on single adder-tree cells, and with the
-  bench workload's activity the flow's session reads 8.63 mV (1.37%) at SS
-  (runs/ir_drop_c7.rst). The finish stage still uses the default activity,
-  since the flow writes no activity file of its own bench yet.
+- The finish stage's own static drop estimate (31.3 mV at SS) still rests
+  on OpenSTA's default activity. The power stage (`make power`,
+  `power-eco`, `power-eco2`) simulates the bench on each final netlist and
+  reads 8.68 to 8.69 mV on `VDD` at SS with the workload's activity, and
+  8.66 mV on a CNN-off run (runs/power_activity.rst). It joined `make
+  signoff` after release 1.1's recorded run, and its own run there is still
+  to come.
 - Detailed routing takes 50 minutes and 26.4 GB at 8 threads (run
   clean_c8), and every ECO route walks the whole die again in its first
   pass (the frozen flow's ECO stage took 32 minutes for 32 changed nets,
@@ -173,8 +174,10 @@ functional ECO changes a copy only.
   and its worst SS setup read 1.6 ps lower than in the editing session
   (+14.7 against +16.3 ps); the net behind that was not traced.
 - The CNN-off power saving of `rmsc_eco2` is an estimate, since sign-off
-  counts each macro at a fixed figure on a workload with the CNN on
-  (runs/power_activity.rst).
+  counts each macro at a fixed figure on a workload with the CNN on: the
+  macros' part 9.85 mW (12 mW times the 1,024 of 1,247 cycles of the bench's
+  CNN-off frame that used to read), the logic's 0.18 mW at SS from the power
+  stage on a CNN-off run (runs/power_activity.rst).
 - The clean_c8 record is two commands on one build folder, not one: the
   stages of `rmsc` and `rmsc_eco` were built by `make eco-kit` and reused by
   the recorded `make signoff` through their content stamps.
