@@ -72,7 +72,7 @@ database   activity     total   logic    macros VDD worst, avg VSS worst, avg
 ========== ============ ======= ======== ====== ============== ==============
 rmsc       default      133     101.7    31.1   31.30, 4.96    32.70, 4.48
 rmsc       workload     60.36   29.25    31.11  8.68, 2.00     8.83, 1.78
-rmsc       CNN off      50.69   19.57    31.11  8.66, 1.59     8.82, 1.41
+rmsc       CNN off      50.69   19.58    31.11  8.66, 1.59     8.82, 1.41
 rmsc_eco   workload     60.90   29.79    31.11  8.69, 2.02     8.84, 1.81
 rmsc_eco   CNN off      51.04   19.93    31.11  8.66, 1.60     8.82, 1.42
 rmsc_eco2  workload     60.90   29.79    31.11  8.69, 2.02     8.84, 1.81
@@ -92,10 +92,25 @@ CNN-off saving of the functional ECO
 ------------------------------------
 
 The logic's part is the difference between ``rmsc_eco`` and ``rmsc_eco2`` on
-the CNN-off run: 51.04 less 50.86 mW, that is 0.18 mW at SS (0.06 mW
-sequential, 0.13 mW combinational, no change in the clock row). It is the
-switching of the weight macros' chip-enable and address logic that no
-longer toggles, and it lies within what a change of window could move.
+the CNN-off run, each on the simulation of its own netlist: 0.18 mW at SS.
+
+========================== ============ ============= =======
+row of ``report_power``    ``rmsc_eco`` ``rmsc_eco2`` saving
+                           (mW)         (mW)          (mW)
+========================== ============ ============= =======
+sequential                 6.539        6.482         0.057
+combinational              8.874        8.746         0.128
+clock                      4.518        4.518         0
+logic                      19.931       19.746        0.185
+========================== ============ ============= =======
+
+At the weight macros' pins the two runs differ only in the enable and the
+read data. The address follows the tile position on both levels (2,049
+changes in the window), and the read data changed 2,051 times on
+``rmsc_eco`` and once on ``rmsc_eco2``, so the saving is that data's load
+in the logic behind the macros. With the weight words left at zero, as the
+run first stood, both levels read 19.746 mW, so the logic's part depends on
+what the macros hold and is small either way.
 
 The macros' part is an estimate. In release 1.0 each weight macro is
 enabled on 1,024 of the 1,247 pixel cycles from one frame start to the next
@@ -108,12 +123,10 @@ W x H - 1 + 3 W + 32 cycles for a frame with back-to-back lines and the
 least vertical blanking: 0.727 for the workload's 4,096 x 8 frames, and
 close to 1 for a full-height stripe, where the estimate tends to 12 mW.
 With the logic's part the saving in the bench's CNN-off frames is about
-10.0 mW, against sign-off's 109.95 mW on a CNN-on workload.
+10.0 mW, against sign-off's 109.95 mW for the whole CNN-on workload at TT.
 
-The saving of the change on a CNN-off frame of this size is thus about
-10.0 mW: 9.85 mW estimated for the macros and 0.19 mW simulated for the
-logic. Sign-off's power figure does not change with it, since it counts
-each macro at its stated power and its workload has the CNN on.
+Sign-off's power figure does not change with the ECO, since it counts each
+macro at its stated power and its workload has the CNN on.
 
 What failed
 -----------
