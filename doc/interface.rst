@@ -8,7 +8,11 @@ each register, fully enough to verify the block from it.
 The document describes release 1.0, which is signed off as ``rmsc`` and, after
 the kit update, as ``rmsc_eco``. The functional ECO ``rmsc_eco2`` differs from
 it only in which pixels read the weight memory, with the effects given in
-Weight reads in rmsc_eco2. Everything else holds for both.
+Weight reads in rmsc_eco2. The spare-cell level ``rmsc_spare`` has the
+function of ``rmsc_eco2``. The metal-only fix ``rmsc_metal`` differs from
+``rmsc_eco2`` only in when a memory read's response leaves, as given in
+Memory accesses, Memory handshake timing and Resets. Everything else holds
+for every level.
 
 Ports
 -----
@@ -137,8 +141,9 @@ kind  meaning
   in the same slot. A memory write that is taken is answered OK in the same
   slot. A memory read that is taken leaves an empty slot, and its response
   OK goes out in the first empty slot that arrives once the data is back.
-  While no empty slot arrives the response waits, and so does every further
-  memory access (answered retry).
+  In ``rmsc_metal`` it also waits for the end of the read's handshake (see
+  Memory accesses). While no empty slot arrives the response waits, and so
+  does every further memory access (answered retry).
 - A memory access that cannot be taken is answered retry in the same slot:
   while an earlier memory access is still pending, and while the pixel domain
   is in reset or has not yet taken a configuration after one.
@@ -222,6 +227,13 @@ cycles after a read response (MEMORY bit 1 already 0) a memory access can
 still be answered retry. If the pixel domain is reset while an access is
 pending, the access is made again after the reset.
 
+In ``rmsc_metal`` a read's response leaves only once the client has seen the
+acknowledge fall. MEMORY bit 1 therefore falls only once the handshake has
+ended, as bit 0 does, and the next memory access is taken in the slot in
+which MEMORY first reads 0. An access that arrives while MEMORY reads 0 is
+never answered retry because of the memory channel. It can still be answered
+retry while the pixel domain is in reset or holds no configuration.
+
 The pixel path has priority at the weight and map macros, and a ring access
 takes the first cycle without a pixel-path read. In release 1.0 the weight
 macros are read once for each output pixel that is formed, whether or not
@@ -297,18 +309,45 @@ A grant is never given in two cycles in a row. This never delays a ring
 access, because the pixel side requests again only after the handshake of
 the previous access has ended.
 
-=================================================== ==========================================
-event                                               at the latest
-=================================================== ==========================================
-weight macros accessed                              four ``pix_clk`` cycles after edge N + 1,
-                                                    before edge N + 3
-client sees the acknowledge and drops its request   edge N + 5
-read response driven on ``ring_out``                edge N + 6, if the slot sampled on
-                                                    edge N + 5 is empty, or else in the next
-                                                    empty slot
-handshake ended: MEMORY reads 0, and the next       edge N + 8, for the slot sampled on that
-memory access is taken                              edge, once a read's response has left
-=================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - at the latest
+   * - weight macros accessed
+     - four ``pix_clk`` cycles after edge N + 1, before edge N + 3
+   * - client sees the acknowledge and drops its request
+     - edge N + 5
+   * - read response driven on ``ring_out``, release 1.0 and ``rmsc_eco2``
+     - edge N + 6, if the slot sampled on edge N + 5 is empty, or else in
+       the next empty slot
+   * - read response driven on ``ring_out``, ``rmsc_metal``
+     - edge N + 8, if the slot sampled on edge N + 7 is empty, or else in
+       the next empty slot
+   * - handshake ended: MEMORY reads 0, and the next memory access is taken
+     - edge N + 8, for the slot sampled on that edge, once a read's response
+       has left
+   * - after a read in ``rmsc_metal``: MEMORY reads 0, and the next memory
+       access is taken
+     - for the slot sampled on the edge that drives the response, edge N + 8
+       when the slot sampled on edge N + 7 is empty
+
+In ``rmsc_metal`` the read response waits for the synchronised acknowledge
+itself, not for the request register that follows it. The pixel side drops
+the acknowledge at most 3 ns after the request falls on edge N + 5, and the
+second synchroniser flop takes the fall by edge N + 7. The response goes out
+in the slot sampled on that edge, so it is driven on edge N + 8, the edge on
+which a write's pending flag clears. The read's pending flag clears on the same edge, so
+MEMORY reads 0 and the next memory access is taken from the slot sampled on
+edge N + 8, one edge after the response's own slot. The handshake therefore
+ends on the same edge as in the earlier levels, and only the response moves,
+by two ring cycles.
+
+The testbench counts a read's wait in ring cycles from the slot that carries
+the request to the empty slot that leaves with its response, while the pixel
+path does not read the macros. A read is then answered within 5 ring cycles
+in release 1.0 and ``rmsc_eco2``, and within 7 in ``rmsc_metal``.
 
 When the pixel path reads, the grant waits for the first cycle without a
 read (see Memory accesses), and every later event moves by that wait, rounded
@@ -378,7 +417,7 @@ the reset.
 
 A memory access that the client has taken but that has not yet reached its
 macros is said to wait. Each reset alone acts on a waiting access as follows,
-in both releases.
+in release 1.0, ``rmsc_eco2`` and ``rmsc_metal``.
 
 - Pixel-domain reset. No grant is given from the third edge after
   ``pix_rst_n`` falls until the sixth edge after it rises, and the pixel
@@ -395,6 +434,44 @@ in both releases.
   edge. A write made then stores the held word, because the staging registers
   and the held address have no reset. The access is never made after the
   reset.
+
+In ``rmsc_metal`` a read's response also waits for the acknowledge to fall,
+from the edge on which the client drops its request until the synchronised
+acknowledge reads low (edges N + 5 and N + 7 at the latest). Each reset alone
+acts on such a read as follows.
+
+- Pixel-domain reset. The reset clears the acknowledge, which the pixel side
+  drops within 3 ns of the request's fall in any case, so the client sees the
+  fall no later than without the reset. The ring side already holds the read
+  lane, and the response leaves as in Memory handshake timing with the data
+  read before the reset. A read whose acknowledge the reset clears before the
+  client has seen it rise is made again after the reset, or completes if the
+  synchroniser has caught the acknowledge, and its response then waits for
+  the fall in the same way.
+- Ring-domain reset. The client clears the pending read on the third ring
+  edge after ``ring_rst_n`` falls, and the read gets no response. A response
+  is lost whenever that edge comes on or before the edge that would drive it,
+  which is edge N + 8 at the latest in ``rmsc_metal`` against N + 6 in the
+  earlier levels. The pixel side drops the acknowledge by itself, because the
+  client's request is already low, and the acknowledge synchroniser has no
+  reset and runs on through the reset.
+
+An access on the first accepted edge after each reset alone is treated as in
+the earlier levels.
+
+- After a ring-domain reset a memory access on the first accepted edge is
+  taken, whatever the reset cut short. The client's request is low from the
+  third edge after the fall, the acknowledge is low at most 3 ns later, and
+  the synchronised acknowledge follows within two more ring edges. It is
+  therefore low by the fifth edge after the fall, the earliest first accepted
+  edge, and the pixel domain keeps its configuration.
+- After a pixel-domain reset that has held the pixel logic for at least three
+  ring cycles, a memory access on the first ring edge after the pixel domain
+  leaves reset is answered retry, with MEMORY at 0, because the ring side
+  does not yet see a configuration in the pixel domain. It is taken once the
+  automatic transfer has brought one. After a shorter reset the ring side
+  may not yet have seen the reset, and the access is then taken and made as
+  usual, since the pixel side is already out of reset.
 
 Crossings
 ---------
@@ -480,8 +557,10 @@ Known limitations
 -----------------
 
 A reading of the RTL against this document found the following behaviour.
-It is documented as the RTL has it. Release 1.0 keeps every item, and
-``rmsc_eco2`` removes only the one on weight reads with ``cnn_enable`` at 0.
+It is documented as the RTL has it. Release 1.0 keeps every item,
+``rmsc_eco2`` removes only the one on weight reads with ``cnn_enable`` at 0,
+and ``rmsc_metal`` removes that one and the one on a read response that
+leaves before its handshake has ended.
 
 - After a ring-only reset the committed copy holds the defaults while the
   pixel domain keeps its configuration, so the next STATUS clear moves the
@@ -510,7 +589,8 @@ It is documented as the RTL has it. Release 1.0 keeps every item, and
   takes after its release.
 - A read response can leave before its handshake has ended, so a memory
   access in the next one or two ring cycles is answered retry although
-  MEMORY already reads 0.
+  MEMORY already reads 0. In ``rmsc_metal`` the response waits for the end
+  of the handshake (see Memory accesses).
 - The pixel side's request to the macros is a register, which falls one
   cycle after the synchronised request. When a ring reset drops a waiting
   access, the macros can therefore be accessed in the cycle in which the
