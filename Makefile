@@ -101,22 +101,34 @@ signoff-early: place
 
 # CHECKS
 # The test that CI runs: the bench with mutants and coverage, the kit update's
-# files with their banned-cell check, the ECO configuration's lock, the
-# functional ECO's patched bench and lock, the flow through placement, the
-# early sign-off of the placed database and the floorplan check.
+# files with their banned-cell check and the ECO configuration's lock; the
+# patched benches and locks of the functional ECO, the spare cells and the
+# metal-only fix, with the reset simulations of the patched RTL; the flow
+# through placement, the early sign-off of the placed database and the
+# floorplan check. The three groups run side by side (make -j 3 test).
 SIGNOFF_OUT = build/signoff
+# A sign-off beside another level's stages takes fewer jobs, and waits while
+# a detailed route holds the lock.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LOCK = flock -s $(ROUTE_LOCK_FILE)
 
-.PHONY: test test-function test-layout
+.PHONY: test test-function test-ecos test-layout
 
-test: test-function test-layout
+test: test-function test-ecos test-layout
 
 test-function: kit-update
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 	signoff run signoff/$(BLOCK)_eco.toml --only lock --out $(SIGNOFF_OUT)/eco_lock
 	$(MAKE) reset-sim
+
+test-ecos: kit-update
 	$(MAKE) eco2-src
 	signoff run signoff/$(BLOCK)_eco2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco2_function
 	$(MAKE) reset-sim-eco2
+	signoff run signoff/$(BLOCK)_spare.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/spare_function
+	$(MAKE) metal-src
+	signoff run signoff/$(BLOCK)_metal.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/metal_function
+	$(MAKE) reset-sim-metal
 
 test-layout: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
@@ -130,26 +142,52 @@ test-layout: place
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# Three levels are judged: the frozen database (rmsc), the kit-update ECO on
-# it (rmsc_eco) and the functional ECO on that (rmsc_eco2). Every check runs even when an earlier one fails; make
-# fails at the end if any did, and build/signoff/failed lists them.
+# Five levels are judged: the frozen database (rmsc), the kit-update ECO on
+# it (rmsc_eco), the functional ECO on that (rmsc_eco2), the spare cells on
+# that (rmsc_spare, the tape-out database) and the metal-only fix on the
+# tape-out database (rmsc_metal). Each level is judged beside the next
+# level's stages, by two jobs of this make, and its sign-off takes fewer
+# jobs then. Every check runs even when an earlier one fails; make fails at
+# the end if any did, and build/signoff/failed lists them.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
+SIGNOFF_LEVELS = judge-rmsc judge-eco judge-eco2 judge-spare judge-metal
 
-signoff: finish
+.PHONY: $(SIGNOFF_LEVELS)
+
+signoff:
 	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_FAILED)
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK) \
-	  | tee $(SIGNOFF_OUT)/$(BLOCK).log || echo "signoff $(BLOCK)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_LEVELS) SIGNOFF_JOBS=6 \
+	  || echo "make: a stage or level target failed" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# One sign-off run and the level's own scripts; each miss is listed.
+judge = $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || echo "signoff $(1)" >> $(SIGNOFF_FAILED); \
+	tail -3 $(SIGNOFF_OUT)/$(1).log; \
+	for target in $(2); do \
+	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
+
+judge-rmsc: finish
+	@mkdir -p $(SIGNOFF_OUT)
 	CHECK_DB=$(RESULTS_DIR)/6_final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl \
 	  || echo "check-floorplan $(BLOCK)" >> $(SIGNOFF_FAILED)
-	for target in scan-sim reset-sim clock-report views power; do \
-	  $(MAKE) --no-print-directory $$target || echo "$$target $(BLOCK)" >> $(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory signoff-eco || echo "signoff $(BLOCK)_eco" >> $(SIGNOFF_FAILED)
-	for target in eco-kit-timing scan-sim-eco clock-report-eco views-eco power-eco; do \
-	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff $(BLOCK)_eco2" >> $(SIGNOFF_FAILED)
-	for target in eco2-timing reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2 power-eco2; do \
-	  $(MAKE) --no-print-directory $$target || echo "$$target" >> $(SIGNOFF_FAILED); done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	$(call judge,$(BLOCK),scan-sim reset-sim clock-report views power)
+
+judge-eco: eco-kit
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call judge,$(BLOCK)_eco,check-eco eco-kit-timing scan-sim-eco clock-report-eco views-eco power-eco)
+
+judge-eco2: eco2
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call judge,$(BLOCK)_eco2,check-eco2 eco2-timing reset-sim-eco2 scan-sim-eco2 clock-report-eco2 views-eco2 power-eco2)
+
+judge-spare: spare
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call judge,$(BLOCK)_spare,check-fingerprint check-spare spare-timing scan-sim-spare clock-report-spare views-spare power-spare)
+
+judge-metal: metal
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call judge,$(BLOCK)_metal,check-metal check-masks metal-timing reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal)
 
 # KIT UPDATE
 # The update is written from the installed kit at build time: M1 to M4
@@ -194,12 +232,14 @@ clock-report-eco: eco-kit
 # read: banned cells go to their twins, timing is repaired under the raised
 # capacitance and the changed nets are routed again. Its stages run in a
 # make of their own with RESULTS_DIR at the ECO's folder, so that their
-# stamps and logs stay there. ROUTE_LOCK may name a command that serialises
-# detailed routes on a shared machine (flock FILE).
+# stamps and logs stay there. Detailed routes hold ROUTE_LOCK alone, since
+# two do not fit in memory and one beside a sign-off runs half as long
+# again; sign-offs take it shared (SIGNOFF_LOCK).
 ECO_DIR ?= build/$(BLOCK)_eco
 KIT_UPDATE_DIR ?= build/kit_update
 FROZEN_DIR ?= $(RESULTS_DIR)
-ROUTE_LOCK ?=
+ROUTE_LOCK_FILE = build/.route_lock
+ROUTE_LOCK ?= flock $(ROUTE_LOCK_FILE)
 ECO_ENV = env FROZEN_DB=$(FROZEN_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 KIT_FILES = $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/setRC.tcl
 TIMING_RUN = $(OPENROAD) -threads 1 -no_init -exit eco/kit_timing.tcl
@@ -261,10 +301,16 @@ ECO2_PATCHES = $(sort $(wildcard eco/$(BLOCK)_eco2_*.patch))
 
 .PHONY: eco2-src eco2-synth
 
+# A copy whose content is unchanged is left in place, so that a sign-off
+# or synthesis reading it beside this make is not disturbed.
+patched_copy = @copy=$$(mktemp -d $(1).XXXXXX) && cp -r rtl tb model tests $$copy/ \
+	  && for p in $(2); do patch -s -p1 -d $$copy < $$p || exit 1; done \
+	  && if diff -r -q $$copy $(1) > /dev/null 2>&1; then rm -rf $$copy; \
+	  else rm -rf $(1) && mv $$copy $(1) && echo "$(1): written"; fi
+
 eco2-src:
-	rm -rf $(ECO2_SRC); mkdir -p $(ECO2_SRC)
-	cp -r rtl tb model tests $(ECO2_SRC)/
-	for p in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$p || exit 1; done
+	@mkdir -p $(ECO2_DIR)
+	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
 
 eco2-synth: eco2-src
 	$(MAKE) --no-print-directory synth RESULTS_DIR=$(ECO2_DIR)/synth RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))"
@@ -328,6 +374,157 @@ clock-report-eco2: eco2
 
 views-eco2: eco2
 	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(ECO2_DIR)
+
+# SPARE CELLS (rmsc_spare)
+# The tape-out database: spare clusters added by ECO to the signed-off
+# functional ECO, which is only read. Only the tie nets are routed, in a
+# scratch session that holds every other net's wiring (eco/held_route.py);
+# timing is then repaired as in the earlier ECOs (eco/kit_fix.tcl) and the
+# database finished (eco/kit_finish.tcl).
+SPARE_DIR ?= build/$(BLOCK)_spare
+SPARE_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
+HELD_ROUTE = $(OPENROAD) -threads $(THREADS) -python -exit eco/held_route.py
+FINGERPRINT = signoff/$(BLOCK)_spare.fingerprint
+
+.PHONY: spare spare-stages spare-timing check-spare check-fingerprint signoff-spare scan-sim-spare clock-report-spare views-spare power-spare
+
+spare: eco2
+	@mkdir -p $(SPARE_DIR)
+	flock $(SPARE_DIR)/.lock $(MAKE) --no-print-directory spare-stages RESULTS_DIR=$(SPARE_DIR) START_DIR=$(ECO2_DIR)
+
+spare-stages:
+	@mkdir -p $(RESULTS_DIR)/reports
+	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
+	$(call run_stage,spare_edit,$(START_DIR)/6_final.odb $(KIT_FILES) $(SETUP) eco/spare_edit.tcl,$(RESULTS_DIR)/5_spare_edit.odb,$(SPARE_ENV) $(RUN_OPENROAD) eco/spare_edit.tcl)
+	$(call run_stage,spare_route,$(RESULTS_DIR)/5_spare_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_held_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_spare_edit.odb HELD_DEF=$(RESULTS_DIR)/5_spare_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_held_route.odb HELD_LABEL=spare_route $(ROUTE_LOCK) $(HELD_ROUTE))
+	$(call run_stage,spare_fill,$(RESULTS_DIR)/5_held_route.odb $(SETUP) eco/held_fill.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(RUN_OPENROAD) eco/held_fill.tcl)
+	$(call run_stage,kit_fix,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_shift.tcl eco/kit_fix.tcl,$(RESULTS_DIR)/kit_fix_swaps.txt,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_fix.tcl)
+	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
+
+# Worst slack for each corner and mode before (the functional ECO's final
+# database) and after (the routed and extracted spare database).
+level_timing = @mkdir -p $(2)/reports $(2)/logs; \
+	for label in before after; do \
+	  if [ $$label = before ]; then db=$(1)/6_final.odb; spef=$(1)/6_final.spef; \
+	  else db=$(2)/6_final.odb; spef=$(2)/6_final.spef; fi; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    env TIMING_LABEL=$$label TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$$db TIMING_SPEF=$$spef \
+	      TIMING_CHAINS=$(2)/scan_chains.txt TIMING_REPORTS=$(2)/reports \
+	      $(TIMING_RUN) > $(2)/logs/timing_$${label}_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	    grep "^TIMING" $(2)/logs/timing_$${label}_$${mode}_$${corner}.log || exit 1; \
+	  done; done; \
+	done | tee $(2)/$(3)
+
+spare-timing: spare
+	$(call level_timing,$(ECO2_DIR),$(SPARE_DIR),spare_timing.txt)
+
+check-spare: spare
+	$(OPENROAD) -python -exit scripts/check_spares.py --db $(SPARE_DIR)/6_final.odb --map $(SPARE_DIR)/spare_map.tsv \
+	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt
+	$(OPENROAD) -python -exit scripts/check_eco.py --frozen $(ECO2_DIR)/6_final.odb --eco $(SPARE_DIR)/6_final.odb \
+	  --netlist $(SPARE_DIR)/6_final.v --banned $(KIT_UPDATE_DIR)/banned_cells.txt --kept-min-pct 100
+
+# The rebuilt tape-out database against the committed fingerprint of the
+# release's base layers. FINGERPRINT_WRITE=1 writes the fingerprint instead,
+# from the release database only.
+check-fingerprint: spare
+	$(OPENROAD) -python -exit scripts/base_fingerprint.py --db $(SPARE_DIR)/6_final.odb \
+	  $(if $(FINGERPRINT_WRITE),--write,--check) $(FINGERPRINT)
+
+signoff-spare: spare
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_LOCK) signoff run signoff/$(BLOCK)_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)_spare \
+	  | tee $(SIGNOFF_OUT)/$(BLOCK)_spare.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_spare.status
+	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_spare.status)
+
+scan-sim-spare: spare
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SPARE_DIR)/6_final.v --chains $(SPARE_DIR)/scan_chains.txt --work $(SPARE_DIR)/scan_shift
+
+clock-report-spare: spare
+	THREADS=$(THREADS) scripts/clock_report.sh $(SPARE_DIR)/6_final.odb $(SPARE_DIR)/6_final.spef $(SPARE_DIR)/clock_report
+
+views-spare: spare
+	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(SPARE_DIR)
+	cp $(SPARE_DIR)/spare_map.tsv $(SPARE_DIR)/views/$(BLOCK)_spare_map.tsv
+
+power-spare: spare
+	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(SPARE_DIR) BENCH_SOURCE=$(ECO2_SRC) CNN_OFF_ACCEPT=
+
+# METAL-ONLY FIX (rmsc_metal), SOURCES
+# The fix's patches follow the functional ECO's on a copy of rtl/ and tb/ in
+# build/rmsc_metal/src, whose bench, mutants and coverage run through
+# eco/rmsc_metal.json.
+METAL_DIR ?= build/$(BLOCK)_metal
+METAL_SRC = $(METAL_DIR)/src
+METAL_PATCHES = $(sort $(wildcard eco/$(BLOCK)_metal_*.patch))
+
+.PHONY: metal-src metal-synth
+
+metal-src:
+	@mkdir -p $(METAL_DIR)
+	$(call patched_copy,$(METAL_SRC),$(ECO2_PATCHES) $(METAL_PATCHES))
+
+metal-synth: metal-src
+	$(MAKE) --no-print-directory synth RESULTS_DIR=$(METAL_DIR)/synth RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))"
+
+# METAL-ONLY FIX (rmsc_metal), LAYOUT
+# The fix wires spare cells near the ring client on the signed-off tape-out
+# database, which is only read. No cell is added, removed, moved or given
+# another threshold voltage, so there is no repair stage: the held route
+# draws the edited nets alone and the finish stage writes the views.
+METAL_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
+
+.PHONY: metal metal-stages metal-timing check-metal check-masks signoff-metal reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal
+
+metal: spare metal-synth
+	@mkdir -p $(METAL_DIR)
+	flock $(METAL_DIR)/.lock $(MAKE) --no-print-directory metal-stages RESULTS_DIR=$(METAL_DIR) START_DIR=$(SPARE_DIR)
+
+metal-stages:
+	@mkdir -p $(RESULTS_DIR)/reports
+	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
+	$(call run_stage,metal_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_edit.tcl,$(RESULTS_DIR)/5_metal_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal_edit.tcl)
+	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal_route $(ROUTE_LOCK) $(HELD_ROUTE))
+	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
+
+metal-timing: metal
+	$(call level_timing,$(SPARE_DIR),$(METAL_DIR),metal_timing.txt)
+
+# Spares used and left, and the tie rules for those left.
+check-metal: metal
+	$(OPENROAD) -python -exit scripts/check_spares.py --db $(METAL_DIR)/6_final.odb --map $(SPARE_DIR)/spare_map.tsv \
+	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt --used
+
+# The metal and via layers whose shapes differ from the tape-out GDS: the
+# masks that the fix needs. Any other layer, or one that the configuration
+# holds, fails it.
+METAL_HELD_LAYERS = M6,V6,M7,V7,M8,V8,M9
+check-masks: metal
+	$(PYTHON_EXE) scripts/mask_diff.py --start $(SPARE_DIR)/6_final.gds --eco $(METAL_DIR)/6_final.gds --top $(BLOCK) \
+	  --held $(METAL_HELD_LAYERS) | tee $(METAL_DIR)/masks.txt
+
+signoff-metal: metal
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_LOCK) signoff run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)_metal \
+	  | tee $(SIGNOFF_OUT)/$(BLOCK)_metal.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_metal.status
+	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_metal.status)
+
+reset-sim-metal: metal-src
+	RESET_SIM_DIR=$(METAL_DIR)/reset_sim RTL_FILES="$(shell jq -r '.files | join(" ")' eco/$(BLOCK)_metal.json)" scripts/reset_sim.sh
+
+scan-sim-metal: metal
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(METAL_DIR)/6_final.v --chains $(METAL_DIR)/scan_chains.txt --work $(METAL_DIR)/scan_shift
+
+clock-report-metal: metal
+	THREADS=$(THREADS) scripts/clock_report.sh $(METAL_DIR)/6_final.odb $(METAL_DIR)/6_final.spef $(METAL_DIR)/clock_report
+
+views-metal: metal
+	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(METAL_DIR)
+	cp $(SPARE_DIR)/spare_map.tsv $(METAL_DIR)/views/$(BLOCK)_spare_map.tsv
+	cp $(METAL_DIR)/metal_changes.txt $(METAL_DIR)/views/$(BLOCK)_metal_changes.txt
+
+power-metal: metal
+	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(METAL_DIR) BENCH_SOURCE=$(METAL_SRC) CNN_OFF_SOURCE=$(METAL_SRC) CNN_OFF_ACCEPT=
 
 # POWER ON THE BENCH'S ACTIVITY
 # The bench runs on a level's final netlist (scripts/activity_sim.py), and

@@ -84,7 +84,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test that CI runs:
 
-    make -j2 test
+    make -j3 test
 
 It runs the bench with coverage and mutants, writes the kit update's files
 with their banned-cell check, checks the locked limits of the three sign-off
