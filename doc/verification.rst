@@ -431,10 +431,13 @@ set aside). The rounding windows catch a stuck bit in the carry-save sum of
 one strip mean, and the three-pixel clusters of ``flags`` catch a wrong
 diagonal-mate choice at window position (6, 5).
 
-One mutant survives (104). It removes the reset term from the enable of the
-stage-4 window gate. The bank then stays unknown after power-up, but it is
-loaded before any use and reaches no output, so no run of the bench can
-see it. The four-state reset simulation fails on it.
+One mutant survives (104). It holds the reset at 0 where the enable of the
+stage-4 window gate reads it, so the gate's reset term is always 1 and the
+gate passes every edge. The bank then takes the unchanged stage-3 registers
+on idle cycles, and nothing downstream uses it without its valid bit, so no
+output changes (see Metal-only fix rmsc_metal). The four-state reset
+simulation passes on it. It fails on the opposite change, a gate without the
+reset term, in the table above.
 
 Earlier draws left two survivors in the ring client, which made the pixel
 side request the macro again after its acknowledge while the request from
@@ -549,3 +552,189 @@ Not covered: a CNN-off frame 4096 pixels wide (the frames are 64 wide), a
 commit that turns the CNN off while an access waits in a CNN-on frame, a ring
 reset with a read waiting, and CNN-off frames with gaps, foreign ring
 traffic or the flag map.
+
+Metal-only fix rmsc_metal
+-------------------------
+
+In ``rmsc_metal`` a memory read's response leaves only once the ring client
+has seen the synchronised acknowledge fall, so the response moves from the
+slot sampled on edge N + 5 to the one sampled on edge N + 7, and an access
+that arrives while MEMORY reads 0 is never answered retry because of the
+memory channel (Lowan-RMSC interface, Memory accesses and Memory handshake
+timing). The bench is a third patch to the copy of ``tb/``
+(``eco/rmsc_metal_bench.patch``), which ``make metal-src`` applies after the
+``rmsc_eco2`` patches to build/rmsc_metal/src. It changes four things that
+every run of the copy uses:
+
+- The read bound of the timed weight accesses is 7 ring cycles, counted from
+  the request's slot to the slot that leaves with the response, in place of
+  the 5 of ``rmsc_eco2``. The macro and MEMORY bounds stay as they were.
+- The ring master can send a request in the slot of a given ring edge, ahead
+  of its queue, so that an access can be placed a chosen number of slots after
+  a response.
+- A list of runs may start with a release run, and the runs after it go on
+  from the state that it leaves. This puts the new runs into the 12 entries
+  of ``eco/rmsc_metal.json`` at other ring periods.
+- The check that the macros are reached within one ring and four pixel
+  cycles compares edge times with half a picosecond for rounding. At 3.988 ns
+  a ring edge can fall exactly on a pixel edge, the access then lands exactly
+  on the bound, and a draft of the patch failed on 2.003 against 2.003.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - ``metal_next_access``
+     - A probe read on an empty ring measures the response's slot at the
+       present phase of the clocks. The next read then has a memory access
+       placed 0 to 8 ring cycles after the slot behind its response, and a
+       MEMORY read in the slot right behind the response. The access is a
+       weight read, a map read, a write to a lane below the last, or a
+       last-lane write, so 36 placements. Every access must be taken, with the
+       data read or written right, and MEMORY must read 0. A trial whose
+       response moved off the planned slot is repeated.
+   * - ``metal_phase``
+     - 64 timed weight reads, with a map read and a weight write after some
+       of them. Before each read the bench waits for the phase bin (an eighth
+       of a pixel cycle, from the ring edge to the pixel edge before it) that
+       has had the fewest reads. Each access is held to the bounds, none may
+       be answered retry, and at a ring period off 4 ns every bin must be
+       met.
+   * - ``metal_reset_wait``
+     - Ten pixel resets alone, entering 4 to 22 pixel edges after the macros
+       take a read, every second one with a CNN-off frame stopped in
+       mid-frame. The read must be answered OK with the data read before the
+       reset, within the read bound unless the macros are read again, which
+       may only happen on the sixth edge after the release. No weight access
+       may be made from the third edge after the fall to the fifth after the
+       rise. A read on the first ring edge after the pixel domain leaves reset
+       must be answered retry, and is then sent again until taken. Three ring
+       resets alone, entering on the edge of the response's slot or one or
+       two edges before it, while a CNN-off frame streams. The read must get
+       no response, the macros must have read it once, MEMORY must read 0, and
+       a read on the first accepted edge must be taken at once and answered
+       within the bound.
+
+The 12 entries keep every run of the ``rmsc_eco2`` bench with its own ring
+period. ``metal_phase`` follows ``pix_reset`` (4.021 ns), ``ring_reset``
+(3.987 ns), ``defaults`` (4.000 ns) and ``random`` (3.993 ns), and the three
+new runs follow the five ``eco2_*`` runs at 4.013 ns.
+
+Results
+~~~~~~~
+
+``signoff run signoff/rmsc_metal.toml --only lock,design,bench -j 4 --out
+build/signoff/metal_bench`` passes after ``make metal-src``: 12 of 12 runs,
+with 2.8 s of simulation against the budget of 40 s. The ring periods applied
+are 3.988, 3.994, 4.000, 4.014 and 4.022 ns, since half periods are whole
+picoseconds. Figures from that run:
+
+============================================ ================== ===========
+figure                                       measured           bound
+============================================ ================== ===========
+accesses placed after a read response        36 of 36 taken,    every one
+                                             none off its slot  taken
+read answered (``metal_phase``, 5 periods)   6 to 7 ring cycles 7
+phase bins met at the four moving periods    8 of 8, 8 reads    8
+                                             each
+macros reached after edge N                  1.995 ring cycles  1.997
+                                             (4.014 ns)
+MEMORY clear after a last lane               7 ring cycles      8
+accesses answered retry after MEMORY read 0  0                  0
+============================================ ================== ===========
+
+A wait of 6 ring cycles was seen only at 4.022 ns, with the ring edge 0.875 to
+1.000 ns after a pixel edge. At 4.000 ns all 64 reads fall in one bin (0.750
+to 0.875 ns) and take 7.
+
+The pixel resets of ``metal_reset_wait`` gave the following, at 4.014 ns:
+
+====================================== ====================== ==============
+pixel logic in reset from              read answered after    macro reads
+====================================== ====================== ==============
+pixel edge 4 after the macro read      19 ring cycles         2, the second
+                                                              on the sixth
+                                                              edge after the
+                                                              release
+pixel edges 6 and 8                    5                      1
+pixel edges 10 and 12                  6                      1
+pixel edges 14 to 22                   7                      1
+====================================== ====================== ==============
+
+At 4 edges the reset cleared the acknowledge before the client had seen it,
+and the read was made again after the reset. From 6 to 12 edges the reset
+cleared an acknowledge that the client had already seen, and the response
+left earlier than without the reset. The read on the first ring edge after
+the pixel domain left reset was answered retry in all ten trials. The ring
+resets entering 5, 6 and 7 edges after the read's slot each left the read
+without a response after one macro read, and the read on the first accepted
+edge was taken and answered in 7 ring cycles.
+
+The bench patch on the ``rmsc_eco2`` RTL fails, as it must. The copy in
+build/metal_bench_check/eco2_src holds the ``rmsc_eco2`` patches and this
+bench patch without the RTL fix, and was built with Verilator as in Running
+the bench and run as::
+
+    build/metal_bench_check/eco2_bin/obj/Vrmsc_tb +test=metal_next_access \
+        +ring_ns=4.013 +period_ns=1.0 +cases=build/metal_bench_check/eco2_src/tests/cases
+
+The response leaves in the slot sampled on edge N + 5 there, and an access in
+the next slot is answered retry for each of the four kinds::
+
+    ERROR ... weight read 0 ring cycles after the read response (slot 307, response in slot 306): retry, expected it taken
+    ERROR ... map read 0 ring cycles after the read response (slot 572, response in slot 571): retry, expected it taken
+    ERROR ... lane write 0 ring cycles after the read response (slot 837, response in slot 836): retry, expected it taken
+    ERROR ... last-lane write 0 ring cycles after the read response (slot 1077, response in slot 1076): retry, expected it taken
+    BENCH FAIL: 4 errors
+
+``metal_phase``, ``metal_reset_wait`` and the five ``eco2_*`` runs pass on that
+RTL, because their bounds and outcomes hold there too, so only
+``metal_next_access`` tells the two levels apart.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rmsc_metal.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/metal_mutants``
+passes. Coverage reaches 812 of 812 lines and 301 of 302 branches, the
+missing one being the ``test_mode`` bypass of the reset synchroniser as
+before. The mutant check catches 30 of 30 over all modules (2 proved
+equivalent, 2 set aside) and 20 of 20 in control logic (1 proved equivalent, 2
+set aside). Mutants 1, 23, 104 and 108 were set aside by the command's rule
+and redrawn. The draw hit no mutant of the changed line. Removing its new
+term gives the ``rmsc_eco2`` RTL, which fails ``metal_next_access`` as shown
+above.
+
+Mutant 104 (``rmsc_window.sv`` line 262, ``rst_n`` stuck at 0 in ``~rst_n``,
+in the enable of ``u_window.u_s4_gate``) was set aside in that run, but it was
+a survivor in an earlier run of the same draw on a draft of this bench
+(build/signoff/metal_probe), so its verdict depends on whether the command's
+analysis finishes. No run can catch it. With the reset term held at 1 the
+gate passes every edge, and the stage-4 bank takes the stage-3 registers on
+idle cycles as well. Those registers change only on a valid pixel or in
+reset, so the bank holds what it would have held, except that its tile
+position reads (0, 0) rather than none between a reset and the first pixel.
+Every stage after it loads only on ``s4_valid``. We checked this in a copy of
+the bench (build/metal_bench_check/m104) that runs a second instance of the
+design with line 262 changed, under renamed modules, beside ``dut`` and
+compares every output port on every edge of its clock. Over all 12 entries,
+from a start of zeros and from a start of ones, 421,816 pixel and 105,388
+ring edges gave no difference. The four-state reset simulation also passes on
+this change (``scripts/reset_sim.sh`` with ``RTL_FILES`` pointed at the
+changed copy), because the open gate still resets the bank.
+
+Not run or not covered:
+
+- gatesim on the patched bench, since no ``rmsc_metal`` netlist was built for
+  these runs.
+- The lockstep comparison used a draft of the bench, before the phase
+  targeting and the half-picosecond comparison, under which two runs failed
+  their own checks. From a start of ones every run failed the bench's check of
+  the power-up reset window on pixel cycle 4, for both instances alike.
+- The changed line's term stuck at 0 was not built by hand. It would leave
+  every memory read without a response.
+- A read that waits behind a CNN-on frame when a reset comes, pixel resets
+  entering more than 22 pixel edges after the macro read, and ring resets
+  with foreign traffic on the ring.

@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=flags",
-      "+test=pix_reset +ring_ns=4.021",
-      "+test=ring_reset +ring_ns=3.987",
+      "+test=pix_reset,metal_phase +ring_ns=4.021",
+      "+test=ring_reset,metal_phase +ring_ns=3.987",
       "+test=stream_load",
       "+test=commit +ring_ns=4.013",
-      "+test=defaults",
+      "+test=defaults,metal_phase",
       "+test=framing",
       "+test=ring",
-      "+test=random +seed=1 +ring_ns=3.993",
-      "+test=eco2_cnn_off,eco2_ring_off,eco2_cnn_on_next,eco2_commit_wait,eco2_reset_wait +ring_ns=4.013"
+      "+test=random,metal_phase +seed=1 +ring_ns=3.993",
+      "+test=eco2_cnn_off,eco2_ring_off,eco2_cnn_on_next,eco2_commit_wait,eco2_reset_wait,metal_next_access,metal_phase,metal_reset_wait +ring_ns=4.013"
     ]
   },
   "spec": "doc/specification.rst",
