@@ -187,7 +187,7 @@ judge-spare: spare
 
 judge-metal: metal
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call judge,$(BLOCK)_metal,check-metal check-masks metal-timing reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal)
+	$(call judge,$(BLOCK)_metal,check-fingerprint-metal check-metal check-masks metal-timing reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal)
 
 # KIT UPDATE
 # The update is written from the installed kit at build time: M1 to M4
@@ -378,7 +378,9 @@ views-eco2: eco2
 # SPARE CELLS (rmsc_spare)
 # The tape-out database: spare clusters added by ECO to the signed-off
 # functional ECO, which is only read. Only the tie nets are routed, in a
-# scratch session that holds every other net's wiring (eco/held_route.py);
+# scratch session that holds every other net's wiring (eco/held_route.py),
+# which needs no route lock: it sees only windows round the tie nets and
+# peaks at about 7 GB;
 # timing is then repaired as in the earlier ECOs (eco/kit_fix.tcl) and the
 # database finished (eco/kit_finish.tcl).
 SPARE_DIR ?= build/$(BLOCK)_spare
@@ -396,7 +398,7 @@ spare-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
 	$(call run_stage,spare_edit,$(START_DIR)/6_final.odb $(KIT_FILES) $(SETUP) eco/spare_edit.tcl,$(RESULTS_DIR)/5_spare_edit.odb,$(SPARE_ENV) $(RUN_OPENROAD) eco/spare_edit.tcl)
-	$(call run_stage,spare_route,$(RESULTS_DIR)/5_spare_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_held_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_spare_edit.odb HELD_DEF=$(RESULTS_DIR)/5_spare_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_held_route.odb HELD_LABEL=spare_route $(ROUTE_LOCK) $(HELD_ROUTE))
+	$(call run_stage,spare_route,$(RESULTS_DIR)/5_spare_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_held_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_spare_edit.odb HELD_DEF=$(RESULTS_DIR)/5_spare_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_held_route.odb HELD_LABEL=spare_route $(HELD_ROUTE))
 	$(call run_stage,spare_fill,$(RESULTS_DIR)/5_held_route.odb $(SETUP) eco/held_fill.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(RUN_OPENROAD) eco/held_fill.tcl)
 	$(call run_stage,kit_fix,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_shift.tcl eco/kit_fix.tcl,$(RESULTS_DIR)/kit_fix_swaps.txt,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_fix.tcl)
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
@@ -474,7 +476,7 @@ metal-synth: metal-src
 # draws the edited nets alone and the finish stage writes the views.
 METAL_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 
-.PHONY: metal metal-stages metal-timing check-metal check-masks signoff-metal reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal
+.PHONY: metal metal-stages metal-timing check-metal check-masks check-fingerprint-metal signoff-metal reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal
 
 metal: spare metal-synth
 	@mkdir -p $(METAL_DIR)
@@ -484,7 +486,7 @@ metal-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
 	$(call run_stage,metal_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_edit.tcl,$(RESULTS_DIR)/5_metal_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal_edit.tcl)
-	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal_route $(ROUTE_LOCK) $(HELD_ROUTE))
+	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal_route $(HELD_ROUTE))
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 
 metal-timing: metal
@@ -502,6 +504,10 @@ METAL_HELD_LAYERS = M6,V6,M7,V7,M8,V8,M9
 check-masks: metal
 	$(PYTHON_EXE) scripts/mask_diff.py --start $(SPARE_DIR)/6_final.gds --eco $(METAL_DIR)/6_final.gds --top $(BLOCK) \
 	  --held $(METAL_HELD_LAYERS) | tee $(METAL_DIR)/masks.txt
+
+# A metal-only fix keeps the released base layers too.
+check-fingerprint-metal: metal
+	$(OPENROAD) -python -exit scripts/base_fingerprint.py --db $(METAL_DIR)/6_final.odb --check $(FINGERPRINT)
 
 signoff-metal: metal
 	@mkdir -p $(SIGNOFF_OUT)

@@ -452,3 +452,109 @@ start cells at their place, every macro in its place and orientation, SLVT
 0.33%), the scan shift simulation, and the clock report. ``make views-eco2``
 wrote the views into build/rmsc_eco2/views/. They are not committed and
 were not read back into a parent.
+
+Spare cells: the tape-out database
+----------------------------------
+
+Releases 1.0 and 1.1 hold no spare cell, so once the block has taped out no
+fix could be made in metal alone. We add spare clusters to the signed-off
+``rmsc_eco2`` database by ECO and sign the result off as ``rmsc_spare``
+(signoff/rmsc_spare.toml), the tape-out database of release 1.2. The
+function is that of ``rmsc_eco2``, so its bench, its patched RTL's
+synthesis and its macro models serve, and the kit update stays in force.
+
+``make spare`` builds it into build/rmsc_spare/ from build/rmsc_eco2/, which
+it only reads:
+
+- ``spare_edit`` (``eco/spare_edit.tcl``) takes the fill out and lays a grid
+  of points every 20 um over the core. A point on a macro moves to the
+  middle of the channel beside it when that lies within half a pitch, which
+  gives the channels between the line-buffer macro pairs a column of their
+  own. A point takes a cluster when at least 20 standard cells lie within
+  5 um of it, so the empty south-west and the macros get none. Each cluster
+  holds 2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AND2x2, OR2x2, XOR2xp5, AOI22xp5,
+  OAI22xp5, BUFx4f and SDFHx1, all LVT, and two TIELOx1. The first tie cell
+  takes the gates' inputs and the second those of the buffer, the inverters
+  and the flop (clock, scan enable and scan input included), 14 or 15 pins
+  each. Outputs stay open. The cells are legalised into free sites with
+  every start cell locked, must lie within 5 um of their point, and are
+  then fixed and marked do-not-touch. The stage writes the spare map
+  (build/rmsc_spare/spare_map.tsv: cluster, grid point, instance, master,
+  place and orientation), a hand-off view.
+- ``spare_route`` (``eco/held_route.py``) routes the tie nets alone. The
+  database's DEF is read into a scratch session, every other net's wires
+  become special wiring, which the router keeps as it is, and only the
+  neighbourhood of the routed nets is kept: a window 5 um round each net's
+  pins, with the wires, cells and supply shapes that touch it. The routed
+  nets' wires are then copied path by path into the database, and the copy
+  is compared with the route shape by shape. A held wire can block a tie
+  pin, so a first round with a short search (8 passes) reads the router's
+  markers, and the held signal nets that they name are routed again beside
+  the tie nets in the next round (clock nets always stay held). Every routed
+  shape must lie 1 um inside its window, so that every shape that could
+  interact with it was in the session.
+- ``spare_fill`` fills the rows again, and ``kit_fix`` and ``kit_finish``
+  then run as for the earlier ECOs: extraction with the raised rules,
+  threshold-voltage swaps only if timing needs them, and the finished
+  database, netlist, LEF, GDS and SPEF.
+
+``make spare-timing`` times ``rmsc_eco2`` (before) and the routed and
+extracted ``rmsc_spare`` (after) at SS, TT and FF in both modes. ``make
+check-spare`` runs our spare check (cluster mix, ties, open outputs,
+distance to the grid point, banned cells, SLVT share) and the ECO check with
+every start cell in place. ``make check-fingerprint`` compares the rebuilt
+database with the committed fingerprint of the release's base layers
+(signoff/rmsc_spare.fingerprint, written by ``scripts/base_fingerprint.py``
+from the release 1.2 database): every instance's master, place and
+orientation, fill and taps included, hashed row by row.
+
+The first held route tried all 110 tie nets with every other net held and
+the whole die in the session. The router came down from 405 markers to 88
+in six passes and stayed there, since tie pins of cells placed into former
+fill sites sat under other nets' M2 and M3 wires (54 shorts, 18 end-of-line
+keep-outs), and it peaked above 34 GB. The windows brought the session to
+about 7 GB, and releasing the blocking neighbours let the route converge.
+
+Metal-only fix: read response after the handshake
+-------------------------------------------------
+
+A memory read's response could leave the ring client before its handshake
+with the pixel side had ended, so an access in the next ring cycle was
+answered retry while MEMORY already read 0. The fix,
+``eco/rmsc_metal_rtl.patch`` applied after the ``rmsc_eco2`` patches, makes
+the response wait for the synchronised acknowledge to fall
+(``response_ready = read_pending & ~mem_req & ~mem_ack_ring``). We make it
+on the signed-off tape-out database in metal alone and sign the result off
+as ``rmsc_metal`` (signoff/rmsc_metal.toml), release 1.3. ``make
+metal-src`` builds the doubly patched copy in build/rmsc_metal/src, and
+``make metal-synth`` synthesises it as sign-off's reference for
+equivalence.
+
+``make metal`` builds the fix into build/rmsc_metal/ from build/rmsc_spare/,
+which it only reads:
+
+- ``metal_edit`` (``eco/metal_edit.tcl``) finds the ``mem_req`` and
+  ``mem_ack_ring`` registers and follows the request's net through its
+  repeaters to the gates that read it. A gate whose fan-out reaches only
+  the read's pending flag and the outgoing slot's registers is the response
+  logic, and its input moves to a new net. The other readers keep
+  ``mem_req``: the request synchroniser, the read lane's clock gate, the
+  request's own next state, the write's pending flag and the scan chain.
+  Both registers drive their nets from QN, so the new net is
+  ``~mem_req & ~mem_ack_ring`` from the nearest free spare AND2 (an OR2 and
+  a spare inverter serve the other polarities). The spare's inputs leave
+  their tie net. No cell is added, removed, moved or swapped, and the stage
+  stops if any instance's master, place or orientation changed. It writes
+  the spares used and the nets to route (build/rmsc_metal/metal_changes.txt).
+- ``metal_route`` routes the edited nets alone with the held route of the
+  spare stage, and ``kit_finish`` writes the database, views, GDS and SPEF
+  with no threshold-voltage swap. There is no repair stage, since a swap
+  would change the base layers.
+
+``make metal-timing`` times ``rmsc_spare`` (before) and ``rmsc_metal``
+(after). ``make check-fingerprint-metal`` holds the fix to the release's
+base-layer fingerprint, ``make check-metal`` lists the spares used and left
+and checks the ties of those left, and ``make check-masks`` lists the metal
+and via layers whose shapes differ between the two GDS files, the masks that
+the fix needs. It fails when a base layer or a layer that the configuration
+holds (M6 to M9) differs.

@@ -92,6 +92,10 @@ clean_c8 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0     
 clean_c8 eco2       3        eco2 edit  +16.3    0        +5.2      n/a   n/a       not recorded
 clean_c8 eco2       3        kit fix    +14.7    0        +5.6      n/a   0         not recorded
 clean_c8 eco2       3        sign-off   +14.7    0        +5.6      n/a   0         8,181 (sign-off)
+clean_c9            3        sign-off   +30.2    0        +4.4      n/a   0         8,183 (sign-off)
+clean_c9 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
+clean_c9 eco2       3        sign-off   +14.7    0        +5.6      n/a   0         8,181 (sign-off)
+clean_c9 spare      3        held route n/a      n/a      n/a       n/a   1 (stage) not recorded
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -160,3 +164,11 @@ whose sign-off figures equal clean_c7's to the last digit, and the
 functional ECO ``rmsc_eco2`` on them (eco/eco2_edit.tcl, commit 46da0df).
 Its eco2 edit row is the editing session, before the route of the changed
 nets. All three levels ended SIGNOFF PASS.
+
+clean_c9.rst records the rebuild of the three released levels on a new
+machine from an empty build folder, whose sign-off figures equal clean_c8's,
+and the first runs of the spare-cell stage. Its held route of the tie nets
+ended with one short between two rerouted neighbours after three rounds,
+and the stage was rerun with more, shorter rounds. own_checks_spare.rst
+records our checks for the tape-out levels, each seen to fail on a bad
+input.

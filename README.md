@@ -38,6 +38,17 @@ aff689b, which adds the run's record, the renewed runs/signoff.csv and the
 ECO's layout picture, and ended SIGNOFF PASS for all three with `record`
 judged. **Release 1.1 is commit aff689b**; signoff/pending is empty.
 
+Two levels follow release 1.1 (doc/eco.rst): spare cells added by ECO to
+`rmsc_eco2` as the tape-out database (`rmsc_spare`, signoff/rmsc_spare.toml),
+and a metal-only fix on it, in which a memory read's response waits for its
+handshake to end (`rmsc_metal`, signoff/rmsc_metal.toml, with its own RTL and
+bench patches in eco/). **Neither is signed off yet**, and releases 1.2 and
+1.3 are not made: in run clean_c9 (runs/clean_c9.rst) the three released
+levels were rebuilt and signed off again to release 1.1's figures, and the
+spare stage's route of its tie nets, which holds every other net's wiring,
+had not yet ended clean. signoff/pending lists both levels. The patched
+bench of `rmsc_metal` passes its 12 entries (doc/verification.rst).
+
 Release 1.0 is commit f144266 (runs/clean_c7.rst). It stays buildable and
 signed off as it was: rtl/ and tb/ are those of release 1.0, and the
 functional ECO is a set of patches in eco/ that make applies to a copy. Run
@@ -87,11 +98,13 @@ The test that CI runs:
     make -j3 test
 
 It runs the bench with coverage and mutants, writes the kit update's files
-with their banned-cell check, checks the locked limits of the three sign-off
+with their banned-cell check, checks the locked limits of the five sign-off
 configurations, runs the four-state reset simulation of release 1.0's RTL,
-applies the functional ECO's patches and runs the patched copy's bench and
-reset simulation, builds the flow through placement and runs the early
-sign-off of the placed database and our floorplan check.
+applies the functional ECO's patches and then the metal-only fix's, runs
+each patched copy's bench and reset simulation (the spare level's bench is
+the functional ECO's), builds the flow through placement and runs the early
+sign-off of the placed database and our floorplan check. The three groups
+run side by side.
 
 `make synth`, `floorplan`, `place`, `cts`, `groute` (global route and
 repair), `route` (detailed route and fill), `eco` (the timing ECO on the
