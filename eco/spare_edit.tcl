@@ -133,9 +133,59 @@ proc input_pins {inst} {
 }
 
 # PLACEMENT OF THE CLUSTERS
-# Each cluster is laid out as one run of cells centred on its point, and the
-# legaliser moves it into the nearest free sites with every start cell
-# locked.
+# A spare placed in a former fill site under other nets' M1 and M2 wires has
+# pins that the held route cannot reach. So each cell of a cluster goes,
+# within 2 um of its point, where it covers no cell and the fewest such
+# wires (eco/wire_density.py), and the legaliser then moves it into the
+# nearest free sites with every start cell locked.
+exec openroad -python -exit eco/wire_density.py $::env(START_DB) $results_dir/wire_density.txt
+set density [dict create]
+set file [open $results_dir/wire_density.txt]
+gets $file header
+regexp {bin ([0-9.]+) by ([0-9.]+) um} $header -> bin_width bin_height
+while {[gets $file line] >= 0} {
+  lassign $line column row wires cells
+  dict set density $column,$row [expr {$wires + 1000 * $cells}]
+}
+close $file
+
+proc run_cost {x_um y_um width_um} {
+  set cost 0
+  set row [expr {int(round($y_um / $::bin_height))}]
+  for {set column [expr {int(floor($x_um / $::bin_width))}]} {$column <= int(floor(($x_um + $width_um) / $::bin_width))} {incr column} {
+    if {[dict exists $::density $column,$row]} { incr cost [dict get $::density $column,$row] }
+  }
+  return $cost
+}
+
+# A chosen place is taken, so that the next cell of the cluster goes beside it.
+proc occupy {x_um y_um width_um} {
+  set row [expr {int(round($y_um / $::bin_height))}]
+  for {set column [expr {int(floor($x_um / $::bin_width))}]} {$column <= int(floor(($x_um + $width_um) / $::bin_width))} {incr column} {
+    dict incr ::density $column,$row 1000
+  }
+}
+
+set spare_reach 2.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc best_place {gx gy width_um} {
+  set best ""
+  set steps [expr {int($::spare_reach / 0.5)}]
+  set row_steps [expr {int($::spare_reach / $::row_height)}]
+  set base_row [expr {round(($gy - $::core_y0) / $::row_height)}]
+  for {set dy -$row_steps} {$dy <= $row_steps} {incr dy} {
+    set y [expr {$::core_y0 + ($base_row + $dy) * $::row_height}]
+    for {set dx -$steps} {$dx <= $steps} {incr dx} {
+      set x [expr {$gx - $width_um / 2 + 0.5 * $dx}]
+      set cost [run_cost $x $y $width_um]
+      set distance [expr {abs(0.5 * $dx) + abs($y - $gy)}]
+      if {$best eq "" || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $cost $distance $x $y]
+      }
+    }
+  }
+  return $best
+}
 set clusters {}
 set index 0
 foreach point $points {
@@ -157,15 +207,16 @@ foreach point $points {
     }
     lappend members $inst
   }
-  set width 0
-  foreach inst $members { incr width [[$inst getMaster] getWidth] }
-  set x [expr {int($gx * $dbu) - $width / 2}]
-  set y [expr {int($gy * $dbu)}]
+  set costs {}
   foreach inst $members {
-    $inst setLocation $x $y
+    set width_um [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    lassign [best_place $gx $gy $width_um] cost distance x_um y_um
+    lappend costs $cost
+    occupy $x_um $y_um $width_um
+    $inst setLocation [expr {int($x_um * $dbu)}] [expr {int($y_um * $dbu)}]
     $inst setPlacementStatus PLACED
-    incr x [[$inst getMaster] getWidth]
   }
+  puts "spare: cluster $cluster, wire and cell cost of its cells [lsort -integer $costs]"
   lappend clusters [list $cluster $gx $gy $members]
 }
 

@@ -85,6 +85,27 @@ first:
 - With more rounds, the router's passes on stubborn tiles grew to 46 GB and
   the kernel stopped the session. Every round now runs 5 passes, with up to
   8 rounds.
+- Rounds of 5 passes then diverged: 90, 13 and 41 markers after rounds 1 to
+  4 with 54, 64 and 78 released neighbours, and 3,286 in the first pass of
+  round 6 with 159. Each released net is routed again from its new global
+  route and meets other held wires along the way, so releasing more nets
+  does not converge.
+- ``spare_edit`` now places each spare cell on its own, within 2 um of the
+  cluster's point, where it covers no cell and the fewest signal wires on
+  M1, M2 and their vias (``eco/wire_density.py``, bins of 0.5 um by one
+  row). The farthest cell then lies 3.92 um from its point. The first pass
+  of the route came down from 484 to 345 markers, but round 1 still ended
+  at 87 (76 of them shorts with held wires), so the pins are not the only
+  obstacle: the tie nets' own paths between the cells cross held M2 and M3
+  wires.
+
+The held route of the spare stage is therefore not solved. The next step
+is to place each cluster as a compact group whose tie nets need no wire
+over a held one (cells abutting their tie cell on one row, so that the
+tie net runs on M1 and M2 inside the group), or, as the ECO notes of the
+sign-off command allow, to fall back to the incremental route for this
+level, which is not the metal-only one, and count the neighbours that it
+moves.
 
 ``rmsc_spare`` and ``rmsc_metal`` are not built in this run at the time of
 this record, so neither is signed off, and releases 1.2 and 1.3 are not
