@@ -476,9 +476,11 @@ it only reads:
   OAI22xp5, BUFx4f and SDFHx1, all LVT, and two TIELOx1. The first tie cell
   takes the gates' inputs and the second those of the buffer, the inverters
   and the flop (clock, scan enable and scan input included), 14 or 15 pins
-  each. Outputs stay open. The cells are legalised into free sites with
-  every start cell locked, must lie within 5 um of their point, and are
-  then fixed and marked do-not-touch. The stage writes the spare map
+  each. Outputs stay open. Each cell goes, within 2 um of its point, where
+  it covers no cell and the fewest signal wires on M1, M2 and their vias
+  (``eco/wire_density.py``), and is legalised into free sites with every
+  start cell locked. It must lie within 5 um of its point, and is then
+  fixed and marked do-not-touch. The stage writes the spare map
   (build/rmsc_spare/spare_map.tsv: cluster, grid point, instance, master,
   place and orientation), a hand-off view.
 - ``spare_route`` (``eco/held_route.py``) routes the tie nets alone. The
@@ -488,9 +490,9 @@ it only reads:
   pins, with the wires, cells and supply shapes that touch it. The routed
   nets' wires are then copied path by path into the database, and the copy
   is compared with the route shape by shape. A held wire can block a tie
-  pin, so a first round with a short search (8 passes) reads the router's
-  markers, and the held signal nets that they name are routed again beside
-  the tie nets in the next round (clock nets always stay held). Every routed
+  net, so each round is a short search of 5 passes whose markers name the
+  held signal nets in the way, and those are routed again beside the tie
+  nets in the next round, up to 8 rounds (clock nets always stay held). Every routed
   shape must lie 1 um inside its window, so that every shape that could
   interact with it was in the session.
 - ``spare_fill`` fills the rows again, and ``kit_fix`` and ``kit_finish``
@@ -512,8 +514,11 @@ The first held route tried all 110 tie nets with every other net held and
 the whole die in the session. The router came down from 405 markers to 88
 in six passes and stayed there, since tie pins of cells placed into former
 fill sites sat under other nets' M2 and M3 wires (54 shorts, 18 end-of-line
-keep-outs), and it peaked above 34 GB. The windows brought the session to
-about 7 GB, and releasing the blocking neighbours let the route converge.
+keep-outs), and the session grew to 36 GB. The windows brought it to about
+7 GB in the first passes, but the route has not yet ended clean: releasing
+the neighbours that the markers name diverges after a few rounds, and the
+tie nets' own paths cross held M2 and M3 wires (runs/clean_c9.rst). The
+spare level is therefore not built yet.
 
 Metal-only fix: read response after the handshake
 -------------------------------------------------
