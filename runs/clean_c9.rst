@@ -114,3 +114,17 @@ the same build: the spare stage placed its clusters and routed the tie nets
 with no marker, and the metal edit found the response logic (one AND3 input
 on ``~mem_req``, 47 response registers behind it), took the spare AND2 of
 cluster c03 7.8 um away, and marked four nets for routing.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at commit 58c64d7, with an empty HOME and build
+folder, passed in 13 minutes 32 seconds with its three groups side by side
+(``make -j3 test``): the locks of all five configurations, the benches of
+``rmsc_eco2``, ``rmsc_spare`` (the same bench) and ``rmsc_metal`` (16 items
+each), the reset simulations of the three RTL versions, mutants and
+coverage of release 1.0's bench, the flow through placement, the early
+sign-off and the floorplan check. A later round of the spare stage's held
+route (round 2 of the per-cell placement ended at 11 markers, round 3 began
+at 1,060) ran beside it and was stopped.
+
