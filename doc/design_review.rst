@@ -286,3 +286,90 @@ Four faults in the method and the targets were found and fixed in the plan.
        clean_c8: 106 nets rerouted for 7 edited, and SS setup +14.7 ps on
        the routed ECO against +16.3 ps in the session (Kit-update ECO,
        Functional ECO).
+
+Review of the rmsc_spare and rmsc_metal plan
+--------------------------------------------
+
+After release 1.1 spare cells are added to the tape-out database
+(``rmsc_spare``) and a first fix is made in metal alone (``rmsc_metal``).
+The plan was reviewed against the requirements, the ring client's RTL, the
+interface and ECO notes, the ``rmsc_eco2`` configuration and run record,
+and sign-off's notes on ``[frozen]`` and ECOs. It found the RTL fix sound.
+Its figure for the earliest response, edge N + 9, is one edge later than
+the RTL gives under the interface specification's own edge numbering: the
+response is driven on edge N + 8 at the latest, and the next access is
+taken one edge after it (Memory handshake timing, checked by a directed
+simulation over 80 clock phases and by the bench run ``metal_phase``).
+
+Five faults in the method were found and fixed in the plan. The levels are
+not built yet (runs/clean_c9.rst), so the runs that cover S1, S2, S4 and S5
+have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Databases are not committed, so the fix's base-layer comparison runs
+       against a rebuilt ``rmsc_spare``, and the flow has once placed one
+       cell in another orientation from the same inputs. A rebuild can
+       differ from the released masks while the fix still reads as
+       metal-only.
+     - A committed fingerprint of the tape-out database's base layers
+       (master, place and orientation of every instance, fill included),
+       against which ``make signoff`` checks the rebuilt ``rmsc_spare`` and
+       ``rmsc_metal``.
+     - ``make check-fingerprint`` and ``check-fingerprint-metal``
+       (``scripts/base_fingerprint.py``), seen to fail on a database with
+       one flop and one filler flipped (runs/own_checks_spare.rst). The
+       fingerprint is not yet written, since the release 1.2 database does
+       not exist.
+   * - S2
+     - high
+     - The incremental route rewired 106 nets for 7 edited ones in
+       ``rmsc_eco2``, and the repair stage swaps threshold voltages. A
+       neighbour of the fix that loses its few ps could then be mended by
+       nothing that a metal-only change allows.
+     - The fix's own route holds every other net's wiring as special wiring
+       and routes only the edited nets (``eco/held_route.py``), the layers
+       that the fix leaves alone are named under ``[frozen]`` ``layers``,
+       and there is no repair stage.
+     - Sign-off's ``frozen`` (base layers and layers) and nets-rerouted
+       figure on ``rmsc_metal``, the timing table before and after, and
+       ``make check-masks``. Not yet run. The held route was tried on the
+       spare level's tie nets, where it has not yet ended clean.
+   * - S3
+     - medium
+     - Five levels one after another take about 8.5 hours, a route beside
+       an eight-job sign-off runs half as long again, and two routes do not
+       fit in memory together.
+     - Detailed routes hold ``ROUTE_LOCK`` alone, each level's sign-off runs
+       beside the next level's stages with six jobs (``make signoff``, two
+       jobs), and the held routes see only windows round their nets.
+     - One measured ``make signoff`` of all five levels. Not yet run. Run
+       clean_c9 built the three released levels in 2 hours 45 minutes and
+       judged them two at a time.
+   * - S4
+     - low
+     - The nearest leaf net of a domain is often a gated one, so a spare
+       flop clocked there captures only when its gate opens, equivalence
+       fails and the new sink changes the clock tree.
+     - A used spare flop takes an ungated leaf or the clock gate whose
+       enable matches the new register, and its sink is named under
+       ``except`` with the reason.
+     - Sign-off's ``equiv`` and ``frozen`` and our clock report on the
+       level that uses a spare flop. The first fix uses a spare AND2 and no
+       flop, so no run covers it yet.
+   * - S5
+     - low
+     - Sign-off's clock-tree comparison lists every instance with a clock
+       pin, tied or not, so the spare flops appear as added sinks.
+     - The spare flops are named under ``[frozen]`` ``except`` (``spare_*``)
+       with the reason in signoff/rmsc_spare.toml.
+     - Sign-off's ``frozen`` on ``rmsc_spare``. Not yet run.
