@@ -377,12 +377,14 @@ views-eco2: eco2
 
 # SPARE CELLS (rmsc_spare)
 # The tape-out database: spare clusters added by ECO to the signed-off
-# functional ECO, which is only read. Only the tie nets are routed, in a
-# scratch session that holds every other net's wiring (eco/held_route.py),
-# which needs no route lock: it sees only windows round the tie nets and
-# peaks at about 7 GB;
-# timing is then repaired as in the earlier ECOs (eco/kit_fix.tcl) and the
-# database finished (eco/kit_finish.tcl).
+# functional ECO, which is only read. The tie nets get guides from an
+# incremental global route (eco/spare_groute.tcl) and are routed by the
+# incremental detailed route of the earlier ECOs (eco/kit_route.tcl), which
+# keeps every other wire unless the router's markers name its net. The
+# route that holds every other net's wiring (eco/held_route.py) did not
+# converge on this level (doc/eco.rst). Timing is then repaired as in the
+# earlier ECOs (eco/kit_fix.tcl) and the database finished
+# (eco/kit_finish.tcl).
 SPARE_DIR ?= build/$(BLOCK)_spare
 SPARE_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 HELD_ROUTE = $(OPENROAD) -threads $(THREADS) -python -exit eco/held_route.py
@@ -397,9 +399,9 @@ spare: eco2
 spare-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
-	$(call run_stage,spare_edit,$(START_DIR)/6_final.odb $(KIT_FILES) $(SETUP) eco/spare_edit.tcl,$(RESULTS_DIR)/5_spare_edit.odb,$(SPARE_ENV) $(RUN_OPENROAD) eco/spare_edit.tcl)
-	$(call run_stage,spare_route,$(RESULTS_DIR)/5_spare_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_held_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_spare_edit.odb HELD_DEF=$(RESULTS_DIR)/5_spare_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_held_route.odb HELD_LABEL=spare_route $(HELD_ROUTE))
-	$(call run_stage,spare_fill,$(RESULTS_DIR)/5_held_route.odb $(SETUP) eco/held_fill.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(RUN_OPENROAD) eco/held_fill.tcl)
+	$(call run_stage,spare_edit,$(START_DIR)/6_final.odb $(KIT_FILES) $(SETUP) eco/spare_edit.tcl eco/wire_density.py,$(RESULTS_DIR)/5_spare_edit.odb,$(SPARE_ENV) $(RUN_OPENROAD) eco/spare_edit.tcl)
+	$(call run_stage,spare_groute,$(RESULTS_DIR)/5_spare_edit.odb $(SETUP) eco/spare_groute.tcl,$(RESULTS_DIR)/5_kit_eco.odb,$(RUN_OPENROAD) eco/spare_groute.tcl)
+	$(call run_stage,kit_route,$(RESULTS_DIR)/5_kit_eco.odb $(SETUP) eco/kit_route.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(ROUTE_LOCK) $(RUN_OPENROAD) eco/kit_route.tcl)
 	$(call run_stage,kit_fix,$(RESULTS_DIR)/5_kit_route.odb $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_shift.tcl eco/kit_fix.tcl,$(RESULTS_DIR)/kit_fix_swaps.txt,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_fix.tcl)
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(ECO_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 

@@ -483,22 +483,22 @@ it only reads:
   fixed and marked do-not-touch. The stage writes the spare map
   (build/rmsc_spare/spare_map.tsv: cluster, grid point, instance, master,
   place and orientation), a hand-off view.
-- ``spare_route`` (``eco/held_route.py``) routes the tie nets alone. The
-  database's DEF is read into a scratch session, every other net's wires
-  become special wiring, which the router keeps as it is, and only the
-  neighbourhood of the routed nets is kept: a window 5 um round each net's
-  pins, with the wires, cells and supply shapes that touch it. The routed
-  nets' wires are then copied path by path into the database, and the copy
-  is compared with the route shape by shape. A held wire can block a tie
-  net, so each round is a short search of 5 passes whose markers name the
-  held signal nets in the way, and those are routed again beside the tie
-  nets in the next round, up to 8 rounds (clock nets always stay held). Every routed
-  shape must lie 1 um inside its window, so that every shape that could
-  interact with it was in the session.
-- ``spare_fill`` fills the rows again, and ``kit_fix`` and ``kit_finish``
-  then run as for the earlier ECOs: extraction with the raised rules,
-  threshold-voltage swaps only if timing needs them, and the finished
-  database, netlist, LEF, GDS and SPEF.
+- ``spare_groute`` (``eco/spare_groute.tcl``) gives the tie nets guides by
+  an incremental global route. Each tie net is made anew under its own
+  name between the route's start and end, since taking its pins off and
+  back onto the same net marked nothing (0 of 110 nets got guides in the
+  first trial, and the detailed route then left all 110 open). The stage
+  stops unless every tie net has guides and every other net its wiring.
+- ``kit_route`` (``eco/kit_route.tcl``), the incremental detailed route of
+  the earlier ECOs, routes the tie nets and keeps every other wire unless
+  the router's own search moves it; markers left after its passes would
+  take their nets' wires off for a second round. The router moves
+  neighbours where a spare cell's pins or obstructions meet a wire that ran
+  over the former fill sites, and sign-off counts every net whose wires
+  differ. The stage then fills the rows again.
+- ``kit_fix`` and ``kit_finish`` then run as for the earlier ECOs:
+  extraction with the raised rules, threshold-voltage swaps only if timing
+  needs them, and the finished database, netlist, LEF, GDS and SPEF.
 
 ``make spare-timing`` times ``rmsc_eco2`` (before) and the routed and
 extracted ``rmsc_spare`` (after) at SS, TT and FF in both modes. ``make
@@ -510,15 +510,30 @@ database with the committed fingerprint of the release's base layers
 from the release 1.2 database): every instance's master, place and
 orientation, fill and taps included, hashed row by row.
 
-The first held route tried all 110 tie nets with every other net held and
-the whole die in the session. The router came down from 405 markers to 88
-in six passes and stayed there, since tie pins of cells placed into former
-fill sites sat under other nets' M2 and M3 wires (54 shorts, 18 end-of-line
-keep-outs), and the session grew to 36 GB. The windows brought it to about
-7 GB in the first passes, but the route has not yet ended clean: releasing
-the neighbours that the markers name diverges after a few rounds, and the
-tie nets' own paths cross held M2 and M3 wires (runs/clean_c9.rst). The
-spare level is therefore not built yet.
+The plan was a route of the tie nets alone with every other net's wiring
+held (``eco/held_route.py``: a scratch session from the DEF, every other
+net as special wiring, the routed nets spliced back). Three attempts did
+not end clean, and the incremental route stands in (signoff/pending, row
+``spare_route_held``):
+
+1. The whole die in the session: the router came down from 405 markers to
+   88 in six passes and stayed there, since tie pins of cells placed into
+   former fill sites sat under other nets' M2 and M3 wires (54 shorts, 18
+   end-of-line keep-outs), and the session grew to 36 GB and then ran out
+   of memory on its stubborn-tile passes.
+2. Windows 5 um round the tie nets (about 7 GB) and rounds of five passes
+   that release the held neighbours named by the markers: 90, 13, 41, then
+   3,286 markers, so releasing more neighbours diverged; the best round
+   left one short between two released neighbours (run clean_c9).
+3. Each spare placed where it covers the fewest M1 and M2 signal wires
+   (``eco/wire_density.py``): 345 markers after the first round's passes
+   instead of 484, 87 after the next (76 shorts), then 11, then 1,060.
+
+The spare cells lie in former fill sites, under wires that the start
+database ran over those sites, so a route that may not move those wires
+has no room for the tie pins' access. A held route serves where the
+edited pins already have access: the metal-only fix's four nets routed
+clean in the first round (below).
 
 Metal-only fix: read response after the handshake
 -------------------------------------------------

@@ -235,6 +235,23 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# SUPPLIES
+# The spares' supply pins join VDD and VSS by the database's own global
+# connection rules, which pass over do-not-touch cells, so this comes first.
+global_connect
+set open_supplies {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  error "spare: [llength $open_supplies] supply pins on no net, first [lrange $open_supplies 0 4]"
+}
+
 # Spares keep their places and masters through the later stages.
 set spare_radius 5.0
 set map [open $results_dir/spare_map.tsv w]
