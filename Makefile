@@ -390,7 +390,7 @@ SPARE_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DI
 HELD_ROUTE = $(OPENROAD) -threads $(THREADS) -python -exit eco/held_route.py
 FINGERPRINT = signoff/$(BLOCK)_spare.fingerprint
 
-.PHONY: spare spare-stages spare-timing check-spare check-fingerprint signoff-spare scan-sim-spare clock-report-spare views-spare power-spare
+.PHONY: spare-picture spare spare-stages spare-timing check-spare check-fingerprint signoff-spare scan-sim-spare clock-report-spare views-spare power-spare
 
 spare: eco2
 	@mkdir -p $(SPARE_DIR)
@@ -450,6 +450,11 @@ clock-report-spare: spare
 views-spare: spare
 	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(SPARE_DIR)
 	cp $(SPARE_DIR)/spare_map.tsv $(SPARE_DIR)/views/$(BLOCK)_spare_map.tsv
+
+# Where the clusters lie, drawn from the finished database and the spare map
+# into runs/ (committed with this generator).
+spare-picture: spare
+	$(PYTHON_EXE) eco/spare_picture.py $(SPARE_DIR)/6_final.def $(SPARE_DIR)/spare_map.tsv runs/$(BLOCK)_spare_clusters.png
 
 power-spare: spare
 	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(SPARE_DIR) BENCH_SOURCE=$(ECO2_SRC) CNN_OFF_ACCEPT=

@@ -535,6 +535,42 @@ has no room for the tie pins' access. A held route serves where the
 edited pins already have access: the metal-only fix's four nets routed
 clean in the first round (below).
 
+Changes and timing in run clean_c10 (runs/clean_c10.rst), from sign-off's
+figures on ``rmsc_spare`` and ``make spare-timing``:
+
+============================================ =====================
+change                                       count
+============================================ =====================
+clusters                                     55
+cells added (13 spares and 2 tie cells each) 825
+start cells moved, removed or resized        0
+tie nets routed                              110 (1,595 spare pins)
+nets whose wires differ (sign-off)           504 (394 neighbours)
+threshold-voltage swaps (``kit_fix``)        0
+farthest spare from its grid point           3.51 um (centre)
+============================================ =====================
+
+====== ====== ================== ================= ===========
+mode   corner setup before/after hold before/after slew misses
+====== ====== ================== ================= ===========
+func   SS     +14.7 / +16.3      +13.0 / +13.7     0 / 0
+func   TT     +246.4 / +246.1    +10.1 / +10.6     0 / 0
+func   FF     +363.7 / +363.3    +5.6 / +5.2       0 / 0
+shift  SS     +216.8 / +218.6    +13.0 / +13.7     0 / 0
+shift  TT     +421.4 / +420.7    +10.1 / +10.6     0 / 0
+shift  FF     +532.8 / +532.3    +5.6 / +5.2       0 / 0
+====== ====== ================== ================= ===========
+
+Slack is in ps, before on ``rmsc_eco2``'s final database, after on the
+routed and extracted ``rmsc_spare``, both with the raised parasitics. The
+route's first pass met 821 markers, where spare cells' pins and
+obstructions meet wires that ran over the former fill sites; the router
+moved 394 neighbours and ended clean in five passes, so the second round
+did not run. Sign-off (``signoff run signoff/rmsc_spare.toml -j 6``)
+passed every check but ``record``, which needs the recorded run: SS setup
++16.31 ps, FF hold +5.18 ps, 109.95 mW, 1.14% drop, ``frozen`` unchanged
+but for the 55 spare flops' clock pins under ``except``.
+
 Metal-only fix: read response after the handshake
 -------------------------------------------------
 

@@ -21,6 +21,44 @@ def read_names(path):
         return set(line.split()[0] for line in names if line.strip() and not line.startswith("#"))
 
 
+# PATCHES
+# The router's patches (opcode RECT) are left out by the wire path iterator.
+# Each is kept as four offsets from the path's last point: the opcode's own
+# operand and three more (RECT is 14 under the opcode mask 0x1f). The
+# decoder gives no usable accessor for them here, so they are read from the
+# raw wire in order.
+def raw_patches(wire):
+    return [(index, tuple(wire.getData(index + k) for k in range(4)))
+            for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
+
+
+# Each patch as (layer, x_min, y_min, x_max, y_max), on the path's current
+# layer at the last point before it. A patch must have an area (one copied
+# as zero offsets from the origin once reached the database as 24 empty
+# shapes at 0, 0).
+def wire_patches(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    patches = iter(raw_patches(wire))
+    found = []
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            last = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            last = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            index, (x1, y1, x2, y2) = next(patches)
+            if last is None or x2 <= x1 or y2 <= y1:
+                sys.exit("held route: net %s has an empty or unplaced patch %s"
+                         % (wire.getNet().getName(), (x1, y1, x2, y2)))
+            found.append((decoder.getLayer(), last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+    return found
+
+
 edited_nets = sorted(read_names(net_list))
 if not edited_nets:
     sys.exit("held route: no net to route in " + net_list)
@@ -124,6 +162,10 @@ for net in block.getNets():
                 else:
                     odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
                                       item.xMax(), item.yMax(), "NONE")
+                held_shapes += 1
+        for layer, x_min, y_min, x_max, y_max in wire_patches(wire):
+            if near(x_min, y_min, x_max, y_max):
+                odb.dbSBox_create(swire, layer, x_min, y_min, x_max, y_max, "NONE")
                 held_shapes += 1
         odb.dbWire_destroy(wire)
     net.setSpecial()
@@ -232,6 +274,10 @@ for name in route_nets:
     encoder = odb.dbWireEncoder()
     decoder.begin(source)
     encoder.begin(target)
+    # A patch (RECT) is kept as four offsets from the path's last point: the
+    # opcode's own operand and three more. The decoder gives no usable
+    # accessor for them here, so they are read from the raw wire in order.
+    patches = iter(raw_patches(source))
     junctions = {}
     layer = None
     while True:
@@ -267,12 +313,8 @@ for name in route_nets:
             via = main_via(decoder.getVia())
             junctions[decoder.getJunctionId()] = encoder.addVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            # A patch is stored as offsets from the path's last point; the
-            # offsets are read back from the patch's shape.
-            patch = odb.dbShape()
-            source.getShape(decoder.getJunctionId(), patch)
-            encoder.addRect(patch.xMin() - last_x, patch.yMin() - last_y,
-                            patch.xMax() - last_x, patch.yMax() - last_y)
+            index, offsets = next(patches)
+            encoder.addRect(*offsets)
         elif opcode == odb.dbWireDecoder.ITERM:
             encoder.addITerm(main_iterm(decoder.getITerm()))
         elif opcode == odb.dbWireDecoder.BTERM:
@@ -283,7 +325,7 @@ for name in route_nets:
             sys.exit("held route: net %s has wire opcode %s, which the splice does not copy" % (name, opcode))
     encoder.end()
 
-# The copy must give the same shapes as the route.
+# The copy must give the same shapes as the route, its patches included.
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -298,6 +340,8 @@ def wire_shapes(wire):
                 shapes.append((via.getName(), shape.point.getX(), shape.point.getY()))
             else:
                 shapes.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    for layer, x_min, y_min, x_max, y_max in wire_patches(wire):
+        shapes.append((layer.getName(), x_min, y_min, x_max, y_max))
     return sorted(shapes)
 
 
