@@ -602,10 +602,26 @@ which it only reads:
   their tie net. No cell is added, removed, moved or swapped, and the stage
   stops if any instance's master, place or orientation changed. It writes
   the spares used and the nets to route (build/rmsc_metal/metal_changes.txt).
-- ``metal_route`` routes the edited nets alone with the held route of the
-  spare stage, and ``kit_finish`` writes the database, views, GDS and SPEF
-  with no threshold-voltage swap. There is no repair stage, since a swap
-  would change the base layers.
+- ``metal_route`` routes the edited nets alone with the held route
+  (``eco/held_route.py``): the four nets routed clean in the first round in
+  about a minute, with every other net held. Two faults of the held route
+  showed at sign-off of the first build and were mended: the router's
+  patches of the held nets were left out of the session, and the splice
+  wrote the edited nets' patches as empty shapes at the origin (24, found
+  by ``lvs`` and ``drc`` as database shapes missing from the GDS). The
+  splice now copies each patch's offsets and compares patches too
+  (runs/own_checks_spare.rst).
+- Sign-off's routing check still found four corner-spacing markers on M2
+  and M3 between the edited nets and held ones (a spare's tie net, a clock
+  leaf net and two signal nets), which the router's checker in the held
+  session did not report. ``kit_route``, the incremental detailed route of
+  the earlier ECOs, therefore runs on the spliced database: it keeps every
+  wire that meets the rules and mends the markers. This is the incremental
+  route standing in for the held route's last step, and sign-off's
+  nets-rerouted figure and ``make check-masks`` count what it moved.
+- ``kit_finish`` writes the database, views, GDS and SPEF with no
+  threshold-voltage swap. There is no repair stage, since a swap would
+  change the base layers.
 
 ``make metal-timing`` times ``rmsc_spare`` (before) and ``rmsc_metal``
 (after). ``make check-fingerprint-metal`` holds the fix to the release's

@@ -524,6 +524,36 @@ Two things change for software and for the power budget.
 Worst slack in sign-off (run clean_c8) is +14.7 ps of setup at SS and
 +5.6 ps of hold at FF, in both modes.
 
+Tape-out database rmsc_spare and metal-only fix rmsc_metal
+----------------------------------------------------------
+
+``rmsc_spare`` is ``rmsc_eco2`` with 55 spare clusters added by ECO (doc/eco.rst,
+Spare cells), the tape-out database of release 1.2. For the parent nothing
+changes at the ports: the outline, the pins and their order, the macros and
+the clock tree are those of ``rmsc_eco2`` (sign-off's ``frozen``, run
+clean_c10), and the function is the same. The netlist gains 825 cells and
+110 tie nets, all named ``spare_``; their outputs are open, and the spare
+flops' clock, scan-enable and scan inputs are tied low, so they are on no
+clock tree and in no scan chain. The spare map
+(``build/rmsc_spare/views/rmsc_spare_map.tsv``: cluster, grid point,
+instance, master, place and orientation) is a hand-off view, and
+runs/rmsc_spare_clusters.png shows where the clusters lie. A later fix in
+metal alone uses these cells, so the parent's tape-out of this block
+should take this database's masks, whose base layers the committed
+fingerprint names (signoff/rmsc_spare.fingerprint).
+
+``rmsc_metal`` makes the first such fix, release 1.3: a read's response
+waits for its handshake with the pixel side to end. The ports, outline,
+pins, base layers and the masks M5 and above are those of ``rmsc_spare``;
+only the metal and via masks that the fix's wires touch change (doc/eco.rst,
+Metal-only fix). For the parent one timing changes at the ring: a memory
+read is answered in the slot driven on edge N + 8 at the latest instead of
+N + 6 (Lowan-RMSC interface, Memory handshake timing), which the bench
+bounds by 7 ring cycles instead of 5, and an access that arrives once
+MEMORY reads 0 is never answered retry because of the memory channel.
+Software that polls a read's response waits at most two ring cycles
+longer and needs no retry after it.
+
 Open items
 ----------
 

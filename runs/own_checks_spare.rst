@@ -208,6 +208,21 @@ with ``FAIL spare_c01_flop0 has inputs on logic nets but drives nothing``.
 Without ``--used`` the wired copy fails, because that inverter has left its
 tie net.
 
+Held route's patch check
+------------------------
+
+The held route's splice compares each routed net's copy with its route
+shape by shape, patches included (``wire_shapes`` and ``wire_patches`` in
+``eco/held_route.py``), and stops on a patch with no area. On the first
+``rmsc_metal`` build of run clean_c10, whose splice had written the edited
+nets' patches as zero offsets (24 empty shapes at the origin, which
+sign-off's ``lvs`` and ``drc`` reported as database shapes missing from the
+GDS), ``scripts/held_patches.py``, which runs those two functions on the four
+edited nets, failed with ``held route: net _000020_ has an empty or
+unplaced patch (-121329, -5751, -121329, -5751)``. On the rebuilt database
+it passed (68, 143, 41 and 104 shapes), and sign-off's ``lvs`` then passed
+(``signoff run signoff/rmsc_metal.toml --only routing,lvs``).
+
 Calls
 -----
 
@@ -218,15 +233,14 @@ Calls
    $PYTHON_EXE scripts/mask_diff.py --start build/rmsc_spare/6_final.gds --eco build/rmsc_metal/6_final.gds --top rmsc --held M6,V6,M7,V7,M8,V8,M9
    openroad -python -exit scripts/check_spares.py --db build/rmsc_spare/6_final.odb --map build/rmsc_spare/spare_map.tsv --banned build/kit_update/banned_cells.txt
    openroad -python -exit scripts/check_spares.py --db build/rmsc_metal/6_final.odb --map build/rmsc_spare/spare_map.tsv --banned build/kit_update/banned_cells.txt --used
+   openroad -python -exit scripts/held_patches.py build/rmsc_metal/6_final.odb
 
 Not run
 -------
 
-- None of the scripts has run on ``rmsc_spare`` or ``rmsc_metal``, and the
-  fingerprint of the release has not been written.
-- ``check_spares.py`` has seen two clusters made by hand, not the spare
-  stage's map. The stage measures its own 5 um on a cell's lower-left corner
-  in each axis. This script measures it from the cell's centre, in a straight
-  line, so a cell near the edge of the stage's window can fail here.
-- ``mask_diff.py`` has not compared a real metal-only pair. Its pass with a
-  changed mask rests on the altered copy with one added M2 shape.
+- ``check_spares.py`` measures its 5 um from a cell's centre in a straight
+  line, while the spare stage measures its own 5 um on a cell's lower-left
+  corner in each axis, so a cell near the edge of the stage's window could
+  fail here; on run clean_c10's database the worst was 3.51 um.
+- ``mask_diff.py``'s pass with a changed mask rests on the altered copy
+  with one added M2 shape and on the real pair of run clean_c10.
