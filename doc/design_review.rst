@@ -301,9 +301,9 @@ response is driven on edge N + 8 at the latest, and the next access is
 taken one edge after it (Memory handshake timing, checked by a directed
 simulation over 80 clock phases and by the bench run ``metal_phase``).
 
-Five faults in the method were found and fixed in the plan. The levels are
-not built yet (runs/clean_c9.rst), so the runs that cover S1, S2, S4 and S5
-have not been made.
+Five faults in the method were found and fixed in the plan. Run clean_c10
+(runs/clean_c10.rst) built both levels and made the runs that cover S1, S2,
+S3 in part and S5; S4 has no run, since the fix uses no spare flop.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +328,9 @@ have not been made.
      - ``make check-fingerprint`` and ``check-fingerprint-metal``
        (``scripts/base_fingerprint.py``), seen to fail on a database with
        one flop and one filler flipped (runs/own_checks_spare.rst). The
-       fingerprint is not yet written, since the release 1.2 database does
-       not exist.
+       fingerprint was written from run clean_c10's ``rmsc_spare`` (197,216
+       instances, fill included), and both checks passed there with 0
+       differences.
    * - S2
      - high
      - The incremental route rewired 106 nets for 7 edited ones in
@@ -342,8 +343,13 @@ have not been made.
        and there is no repair stage.
      - Sign-off's ``frozen`` (base layers and layers) and nets-rerouted
        figure on ``rmsc_metal``, the timing table before and after, and
-       ``make check-masks``. Not yet run. The held route was tried on the
-       spare level's tie nets, where it has not yet ended clean.
+       ``make check-masks`` (run clean_c10). The held route routed the
+       fix's four nets clean in its own session, but sign-off found four
+       corner-spacing markers against held wires, so the incremental route
+       runs after it and mends them; the held route of the spare level's
+       tie nets never converged, and that level uses the incremental route
+       (signoff/pending, doc/eco.rst). The fix's nets rerouted and masks
+       are in the run record.
    * - S3
      - medium
      - Five levels one after another take about 8.5 hours, a route beside
@@ -352,9 +358,11 @@ have not been made.
      - Detailed routes hold ``ROUTE_LOCK`` alone, each level's sign-off runs
        beside the next level's stages with six jobs (``make signoff``, two
        jobs), and the held routes see only windows round their nets.
-     - One measured ``make signoff`` of all five levels. Not yet run. Run
-       clean_c9 built the three released levels in 2 hours 45 minutes and
-       judged them two at a time.
+     - One measured ``make signoff`` of all five levels. Run clean_c9
+       built the three released levels in 2 hours 45 minutes; run clean_c10
+       built the two new levels (the spare route 31 minutes, not minutes)
+       and judged all five in one ``make signoff`` on that build folder.
+       A run from an empty folder has not been measured.
    * - S4
      - low
      - The nearest leaf net of a domain is often a gated one, so a spare
@@ -372,4 +380,6 @@ have not been made.
        pin, tied or not, so the spare flops appear as added sinks.
      - The spare flops are named under ``[frozen]`` ``except`` (``spare_*``)
        with the reason in signoff/rmsc_spare.toml.
-     - Sign-off's ``frozen`` on ``rmsc_spare``. Not yet run.
+     - Sign-off's ``frozen`` on ``rmsc_spare`` passed in run clean_c10,
+       with the note that ``except`` allowed 55 clock-tree changes, one
+       for each spare flop.

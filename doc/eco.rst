@@ -529,6 +529,11 @@ not end clean, and the incremental route stands in (signoff/pending, row
    (``eco/wire_density.py``): 345 markers after the first round's passes
    instead of 484, 87 after the next (76 shorts), then 11, then 1,060.
 
+The three attempts left the held nets' router patches out of the session,
+which the metal-only fix's route showed (below). Once more with the patches
+held (run clean_c10): 95 markers after the first round and 1,075 after the
+second round's first pass, so that fault was not the cause.
+
 The spare cells lie in former fill sites, under wires that the start
 database ran over those sites, so a route that may not move those wires
 has no room for the tie pins' access. A held route serves where the

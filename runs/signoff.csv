@@ -52,3 +52,23 @@ rmsc_eco2,setup_slack_ns,0.014742
 rmsc_eco2,synth_cells,58185
 rmsc_eco2,timed_endpoints,32349
 rmsc_eco2,wire_length_um,555048
+rmsc_spare,bench_cnn_off_from_ns,161.5
+rmsc_spare,bench_cnn_off_to_ns,5117.5
+rmsc_spare,bench_latency_margin_cycles,2
+rmsc_spare,bench_pixels_per_kilocycle,1000
+rmsc_spare,cell_area_um2,8258.48
+rmsc_spare,core_area_um2,41419.6
+rmsc_spare,die_area_um2,42358
+rmsc_spare,eco_cells_changed,825
+rmsc_spare,eco_nets_rerouted,504
+rmsc_spare,excepted_endpoints,2908
+rmsc_spare,exceptions,17
+rmsc_spare,hold_slack_ns,0.005184
+rmsc_spare,max_delays_ns,1
+rmsc_spare,period_ns,1
+rmsc_spare,power_mw,109.951
+rmsc_spare,setup_slack_ns,0.016314
+rmsc_spare,spare_start_cells_moved,0
+rmsc_spare,synth_cells,58185
+rmsc_spare,timed_endpoints,32349
+rmsc_spare,wire_length_um,556104
