@@ -346,10 +346,11 @@ S3 in part and S5; S4 has no run, since the fix uses no spare flop.
        ``make check-masks`` (run clean_c10). The held route routed the
        fix's four nets clean in its own session, but sign-off found four
        corner-spacing markers against held wires, so the incremental route
-       runs after it and mends them; the held route of the spare level's
-       tie nets never converged, and that level uses the incremental route
-       (signoff/pending, doc/eco.rst). The fix's nets rerouted and masks
-       are in the run record.
+       runs after it and mends them, but it reworked markers over the whole
+       die and moved 74 neighbours, one via of a clock root net on M6
+       among them, so ``frozen`` fails on ``rmsc_metal`` (signoff/pending).
+       The held route of the spare level's tie nets never converged, and
+       that level uses the incremental route.
    * - S3
      - medium
      - Five levels one after another take about 8.5 hours, a route beside

@@ -96,6 +96,12 @@ clean_c9            3        sign-off   +30.2    0        +4.4      n/a   0     
 clean_c9 kit ECO    3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
 clean_c9 eco2       3        sign-off   +14.7    0        +5.6      n/a   0         8,181 (sign-off)
 clean_c9 spare      3        held route n/a      n/a      n/a       n/a   1 (stage) not recorded
+clean_c10 spare     3        kit route  n/a      n/a      n/a       n/a   0         n/a
+clean_c10 spare     3        kit fix    +16.3    0        +5.2      n/a   0         not recorded
+clean_c10 spare     3        sign-off   +16.3    0        +5.2      n/a   0         8,258 (sign-off)
+clean_c10 metal     3        held route n/a      n/a      n/a       n/a   0 (stage) n/a
+clean_c10 metal     3        kit route  n/a      n/a      n/a       n/a   0         n/a
+clean_c10 metal     3        sign-off   +14.7    0        +5.6      n/a   0         8,258 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -172,3 +178,10 @@ ended with one short between two rerouted neighbours after three rounds,
 and the stage was rerun with more, shorter rounds. own_checks_spare.rst
 records our checks for the tape-out levels, each seen to fail on a bad
 input.
+
+clean_c10.rst records the build of the spare level (``rmsc_spare``, the
+tape-out database) and of the metal-only fix (``rmsc_metal``) on clean_c9's
+build folder, and one recorded ``make signoff`` of all five levels. The
+spare level's tie nets were routed by the incremental route; the fix's
+four nets by the held route, with the incremental route after it to mend
+four corner-spacing markers. It holds releases 1.2 and 1.3.
