@@ -24,30 +24,32 @@ The picture shows the finished block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
-All three databases are **signed off**, and this is **release 1.1**. Run
-clean_c8 (runs/clean_c8.rst) built them from one build folder that started
-empty on a new machine: `make eco-kit` at commit 84ce736 built `rmsc` and
-`rmsc_eco` with release 1.0's flow, and one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone at commit 46da0df, inside the
-project's folder so that `lock` is judged, found those stages up to date by
-content, built `rmsc_eco2` and judged all three levels. `rmsc` ended SIGNOFF
-PASS with 28 checks passed, `rmsc_eco` and `rmsc_eco2` with 29 each, and
-every own check passed on all three. `signoff run signoff/NAME.toml
---release`, each configuration with its own `--out`, then ran at commit
-aff689b, which adds the run's record, the renewed runs/signoff.csv and the
-ECO's layout picture, and ended SIGNOFF PASS for all three with `record`
-judged. **Release 1.1 is commit aff689b**; signoff/pending is empty.
+Two levels follow release 1.1 (doc/eco.rst): 55 spare-cell clusters added by
+ECO to `rmsc_eco2` as the tape-out database (`rmsc_spare`,
+signoff/rmsc_spare.toml), and a metal-only fix on it, in which a memory
+read's response waits for its handshake to end (`rmsc_metal`,
+signoff/rmsc_metal.toml, with its own RTL and bench patches in eco/).
 
-Two levels follow release 1.1 (doc/eco.rst): spare cells added by ECO to
-`rmsc_eco2` as the tape-out database (`rmsc_spare`, signoff/rmsc_spare.toml),
-and a metal-only fix on it, in which a memory read's response waits for its
-handshake to end (`rmsc_metal`, signoff/rmsc_metal.toml, with its own RTL and
-bench patches in eco/). **Neither is signed off yet**, and releases 1.2 and
-1.3 are not made: in run clean_c9 (runs/clean_c9.rst) the three released
-levels were rebuilt and signed off again to release 1.1's figures, and the
-spare stage's route of its tie nets, which holds every other net's wiring,
-had not yet ended clean. signoff/pending lists both levels. The patched
-bench of `rmsc_metal` passes its 12 entries (doc/verification.rst).
+In run clean_c10 (runs/clean_c10.rst) one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone at commit fb2dfac, inside the
+project's folder so that `lock` is judged, judged all five levels with the
+command and our own scripts on a build folder whose stages were up to date
+by content: `rmsc` SIGNOFF PASS with 28 checks, `rmsc_eco`, `rmsc_eco2` and
+`rmsc_spare` with 29 each, and `rmsc_metal` SIGNOFF FAIL on one item of `frozen`: the incremental route that follows the fix's held route moved the via stack of a clock root net (`clknet_0_u_gradient.s5_clk`, its VIA56 at 193.7, 50.8 um, some 60 um from the fix), a change on the held layer M6. **Release 1.2 is commit 06a2d7e**,
+which adds `rmsc_spare`'s row to runs/signoff.csv: `signoff run
+signoff/NAME.toml --release` passed there for `rmsc`, `rmsc_eco`,
+`rmsc_eco2` and `rmsc_spare`, each with its own `--out`. **Release 1.3 is not made**, since `rmsc_metal` is not signed off (signoff/pending).
+
+Two items stand open (signoff/pending and Open items below): the spare
+level's tie nets are routed by the incremental route, which moved 394
+neighbours, since the route that holds every other net's wiring did not
+converge there; and the metal-only fix's held route is followed by the
+incremental route, which mends four corner-spacing markers that the held
+route's session did not see but also reworks other places of the die, and
+so moved the clock root net's via that fails `frozen`.
+
+Release 1.1 is commit aff689b (runs/clean_c8.rst): `rmsc`, `rmsc_eco` and
+`rmsc_eco2` signed off, and its figures stand unchanged in the later runs.
 
 Release 1.0 is commit f144266 (runs/clean_c7.rst). It stays buildable and
 signed off as it was: rtl/ and tb/ are those of release 1.0, and the
@@ -62,29 +64,35 @@ Every figure comes from run clean_c8 (runs/clean_c8.rst): `rmsc` and
 `rmsc_eco2` built and signed off at 46da0df, each from its sign-off unless
 the row names another source. The figures of `rmsc` and `rmsc_eco` equal
 those of run clean_c7 (release 1.0) to the last digit. The ECOs' own figures
-are in doc/eco.rst.
+are in doc/eco.rst. The columns of `rmsc_spare` and `rmsc_metal` come from
+run clean_c10 (runs/clean_c10.rst), built and signed off at commit
+fb2dfac; `rmsc_metal` is not signed off.
 
-| target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) |
-|---|---|---|---|---|
-| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) | +14.7 ps (from +16.3 ps on `rmsc_eco`) |
-| frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | | |
-| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,616 ps (flow, finished) | +1,617 ps (flow, finished) |
-| hold, every corner and mode, 8 ps uncertainty | >= 0 | +4.4 ps at FF, +7.4 ps at TT, +10.2 ps at SS, both modes | +5.2 ps at FF, +10.5 ps at TT, +13.6 ps at SS, both modes | +5.6 ps at FF, +10.1 ps at TT, +13.0 ps at SS, both modes (`make eco2-timing`) |
-| clock-pin slew at TT | 60 ps | 36.9 ps (own clock report) | 37.0 ps (own clock report) | 37.0 ps (own clock report) |
-| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.9 ps of 320) | no miss (worst slew 286.9 ps) | no miss (worst slew 286.9 ps) |
-| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 | 1000 (patched copy's bench) |
-| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
-| SLVT share | at most 28% | 0.3% of 71,053 cells (own floorplan check) | 0.33% of 65,788 standard cells (own ECO check) | 0.33% of 65,790 (own ECO check) |
-| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) |
-| starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% | 55.6% |
-| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW | 1.14% (8.00 mV) at 109.9 mW, with the CNN on in every frame of the workload |
-| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function | 58,185 at the patched RTL's synthesis |
-| cells kept in place by the kit-update ECO | at least 85% | | 65,763 of 65,765 (100.0%); 2 moved | |
-| start cells moved by the functional ECO | none | | | 0 of 65,788 (sign-off `frozen` placement, own ECO check); 2 cells added, 106 nets rerouted |
-| banned cells after the ECO | none | | none (own ECO check) | none (own ECO check) |
-| weight macro reads in a CNN-off frame | ring reads only | | | 0 with no ring access, equal to the ring reads with them (bench runs `eco2_cnn_off`, `eco2_ring_off`) |
-| weight access in a CNN-off frame | within the handshake bound | | | macros reached within 1.981 ring cycles of the sampling edge, against 2 (bench run `eco2_ring_off`) |
-| clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps | every target met; 62.2, 58.1 and 57.0 ps |
+| target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) | `rmsc_spare` (clean_c10) | `rmsc_metal` (clean_c10) |
+|---|---|---|---|---|---|---|
+| pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) | +14.7 ps (from +16.3 ps on `rmsc_eco`) | +16.3 ps (from +14.7 ps on `rmsc_eco2`) | +14.7 ps (from +16.3 ps on `rmsc_spare`); level not signed off |
+| frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | | | | |
+| ring clock setup, 120 ps uncertainty | WNS >= 0 | +1,621 ps (flow, finished) | +1,616 ps (flow, finished) | +1,617 ps (flow, finished) | +1,616 ps (flow, finished) | +1,616 ps (flow, finished) |
+| hold, every corner and mode, 8 ps uncertainty | >= 0 | +4.4 ps at FF, +7.4 ps at TT, +10.2 ps at SS, both modes | +5.2 ps at FF, +10.5 ps at TT, +13.6 ps at SS, both modes | +5.6 ps at FF, +10.1 ps at TT, +13.0 ps at SS, both modes (`make eco2-timing`) | +5.2 ps at FF, +10.6 ps at TT, +13.7 ps at SS, both modes (`make spare-timing`) | +5.6 ps at FF, +10.1 ps at TT, +13.0 ps at SS, both modes (`make metal-timing`) |
+| clock-pin slew at TT | 60 ps | 36.9 ps (own clock report) | 37.0 ps (own clock report) | 37.0 ps (own clock report) | 37.0 ps (own clock report) | 36.9 ps (sign-off `clocks`) |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 312.9 ps of 320) | no miss (worst slew 286.9 ps) | no miss (worst slew 286.9 ps) | no miss (sign-off `electrical`) | no miss (sign-off `electrical`) |
+| throughput | 1000 pixels per kilocycle | 1000 (bench run `workload`) | 1000 | 1000 (patched copy's bench) | 1000 (the functional ECO's bench) | 1000 (doubly patched copy's bench) |
+| latency, port to port | 3 lines + 18 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles | 3 lines + 16 cycles |
+| SLVT share | at most 28% | 0.3% of 71,053 cells (own floorplan check) | 0.33% of 65,788 standard cells (own ECO check) | 0.33% of 65,790 (own ECO check) | 0.33% of 66,505 (own spare check) | 0.33% of 66,505 (own spare check) |
+| die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) |
+| starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% | 55.6% | 55.8% | 55.8% |
+| static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW | 1.14% (8.00 mV) at 109.9 mW, with the CNN on in every frame of the workload | 1.14% (8.00 mV) at 109.95 mW | 1.14% (8.00 mV) at 109.95 mW |
+| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function | 58,185 at the patched RTL's synthesis | the functional ECO's netlist and 825 spare cells | 58,271 at the doubly patched RTL's synthesis |
+| cells kept in place by the kit-update ECO | at least 85% | | 65,763 of 65,765 (100.0%); 2 moved | | | |
+| start cells moved by the functional ECO | none | | | 0 of 65,788 (sign-off `frozen` placement, own ECO check); 2 cells added, 106 nets rerouted | | |
+| banned cells after the ECO | none | | none (own ECO check) | none (own ECO check) | none (own spare check) | none (own spare check) |
+| weight macro reads in a CNN-off frame | ring reads only | | | 0 with no ring access, equal to the ring reads with them (bench runs `eco2_cnn_off`, `eco2_ring_off`) | same RTL as `rmsc_eco2` | same |
+| weight access in a CNN-off frame | within the handshake bound | | | macros reached within 1.981 ring cycles of the sampling edge, against 2 (bench run `eco2_ring_off`) | same RTL as `rmsc_eco2` | same |
+| clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps | every target met; 62.2, 58.1 and 57.0 ps | every target met; 62.8, 58.6 and 57.6 ps | every target met; 62.2, 58.1 and 57.0 ps; 37.0 ps clock-pin slew (own clock report) |
+| spare clusters (plan: about 60 on a 20 um grid over the logic's rows) | 13 spares and 1 or 2 tie cells each | | | | 55, none in the empty south-west or on a macro; farthest cell centre 3.51 um from its point (own spare check) | 1 spare used, 714 left (own spare check) |
+| start cells moved or removed by an ECO of these levels | none | | | | 0 of 65,790 (sign-off `frozen`, goal `spare_start_cells_moved`); 825 cells added, 504 nets rerouted (110 of them tie nets) | 0 added, removed, resized or moved (sign-off); 78 nets rerouted, 4 of them edited |
+| masks changed by the metal-only fix | metal and via layers only | | | | | M1 to M5 and V1 to V5 (own mask check, `make check-masks`); sign-off `frozen` finds one via change on M6, so the level fails |
+| a read's response at the ring (interface specification) | 7 ring cycles, no retry after it | | | | | bench runs `metal_next_access`, `metal_phase`, `metal_reset_wait` pass (doc/verification.rst) |
 
 ## Using the repository
 
@@ -130,14 +138,32 @@ build/rmsc_eco2/ from the kit-update ECO's database in the stages
 eco2-timing`, `check-eco2`, `reset-sim-eco2`, `scan-sim-eco2`,
 `clock-report-eco2` and `views-eco2` are its timing table and own checks.
 
+`make spare` builds the tape-out database into build/rmsc_spare/ from the
+functional ECO's in the stages `spare_edit`, `spare_groute`, `kit_route`,
+`kit_fix` and `kit_finish`, and `make metal-src`, `metal-synth` and `metal`
+build the doubly patched copy, its synthesis and the metal-only fix into
+build/rmsc_metal/ in the stages `metal_edit`, `metal_route` (the held
+route), `kit_route` and `kit_finish` (doc/eco.rst). `make spare-timing`,
+`check-spare`, `check-fingerprint`, `spare-picture`, `metal-timing`,
+`check-metal`, `check-masks` and `check-fingerprint-metal` are their timing
+tables and own checks; `views-spare` and `views-metal` write their views
+with the spare map.
+
 `make signoff` builds everything that is not up to date and judges the
-three levels: the command on `signoff/rmsc.toml`, our floorplan check, the scan
+five levels, two at a time, with detailed routes under a lock of their
+own. For the first three levels it runs the command on `signoff/rmsc.toml`, our floorplan check, the scan
 shift simulation, the four-state reset simulation, the clock report
 (insertion, skew and clock-pin slew against the specification's targets) and
 the views, then the same for the kit-update ECO with `signoff/rmsc_eco.toml`
 and `make check-eco`, and for the functional ECO with
 `signoff/rmsc_eco2.toml`, `make check-eco2` and the patched RTL's reset
-simulation. Every check runs even when an earlier one fails, and the
+simulation; for `rmsc_spare` `signoff/rmsc_spare.toml`, the base-layer
+fingerprint against the committed one (signoff/rmsc_spare.fingerprint),
+`make check-spare` and the timing table; and for `rmsc_metal`
+`signoff/rmsc_metal.toml`, the fingerprint, `make check-metal`, `make
+check-masks`, the timing table and the doubly patched RTL's reset
+simulation, each level with its scan shift simulation, clock report, views
+and power stage. Every check runs even when an earlier one fails, and the
 failed ones are listed at the end. `make signoff SIGNOFF_FLAGS=--record`
 also renews runs/signoff.csv. The design is flat, so sign-off timing is the
 flat timing.
@@ -149,9 +175,9 @@ flat timing.
 | model/ | the reference model and the generator of tests/cases |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/, blocks/rmsc/ | the Tcl flow and the block's setup, floorplan, clock and ECO files |
-| eco/ | the kit update and its ECO, and the functional ECO (patches, design file, edit stage) |
+| eco/ | the kit update and its ECO, the functional ECO (patches, design file, edit stage), the spare cells and the metal-only fix (patches, edit and route stages) |
 | signoff/ | the sign-off configurations and the locked limits |
-| scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO) |
+| scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO, spares, base-layer fingerprint, changed masks) |
 | doc/ | specification, interface, integration, ECO notes, verification plan, design review |
 | runs/ | run records, report excerpts and layout pictures |
 
@@ -173,16 +199,32 @@ functional ECO changes a copy only.
   only swap flavours (in clean_c7 the session's +15.5 ps became +16.3 ps).
 - The finish stage's own static drop estimate (31.3 mV at SS) still rests
   on OpenSTA's default activity. The power stage (`make power`,
-  `power-eco`, `power-eco2`) simulates the bench on each final netlist and
-  reads 8.68 to 8.69 mV on `VDD` at SS with the workload's activity, and
-  8.66 mV on a CNN-off run (runs/power_activity.rst). It joined `make
-  signoff` after release 1.1's recorded run, and its own run there is still
-  to come.
+  `power-eco`, `power-eco2`, `power-spare`, `power-metal`) simulates the
+  bench on each final netlist (runs/power_activity.rst); inside run
+  clean_c10's recorded `make signoff` it passed for the first four levels,
+  and the metal level's was still running when this was written.
 - Detailed routing takes 50 minutes and 26.4 GB at 8 threads (run
   clean_c8), and every ECO route walks the whole die again in its first
   pass (the frozen flow's ECO stage took 32 minutes for 32 changed nets,
-  the kit-update ECO's route 31 minutes for 318, and the functional ECO's
-  route 29 minutes for 7).
+  the kit-update ECO's route 31 minutes for 318, the functional ECO's
+  route 29 minutes for 7, the spare level's 31 minutes for its 110 tie
+  nets, and the metal-only fix's 28 minutes to mend four markers). The plan's
+  "the two new routes take minutes" holds only for the held route of the
+  fix's four nets (under a minute).
+- The spare level's tie nets are routed by the incremental route, which
+  moved 394 neighbours (504 nets rerouted in all), and not by the route
+  that holds every other net's wiring: that route did not converge in four
+  attempts (doc/eco.rst, Spare cells; signoff/pending, row
+  `spare_route_held`).
+- The metal-only fix's held route routed its four nets clean in its own
+  session, but sign-off found four corner-spacing markers on M2 and M3
+  against held wires, which the router's checker in that session does not
+  report; the incremental route that mends them moved 74 neighbours (78 nets rerouted), one of them a clock root net 60 um from the fix whose via stack changed, which fails sign-off's `frozen` on M6 (signoff/pending) (doc/eco.rst,
+  Metal-only fix).
+- The five levels have not been built by one `make signoff` from an empty
+  build folder in one session: clean_c9 built the three released levels
+  (2 hours 45 minutes), clean_c10 built the two new ones on that folder
+  and judged all five in one command (runs/clean_c10.rst).
 - The functional ECO's route rewired 106 nets for the 7 whose pins changed,
   and its worst SS setup read 1.6 ps lower than in the editing session
   (+14.7 against +16.3 ps); the net behind that was not traced.
@@ -191,9 +233,6 @@ functional ECO changes a copy only.
   macros' part 9.85 mW (12 mW times the 1,024 of 1,247 cycles of the bench's
   CNN-off frame that used to read), the logic's 0.18 mW at SS from the power
   stage on a CNN-off run (runs/power_activity.rst).
-- The clean_c8 record is two commands on one build folder, not one: the
-  stages of `rmsc` and `rmsc_eco` were built by `make eco-kit` and reused by
-  the recorded `make signoff` through their content stamps.
 - The lowest hold slack of the frozen database is +4.4 ps at FF, on the
   phase-detect macro's address pin. Hold inside a block can read a few ps
   worse in a parent's flat timing than alone, and the block keeps no
@@ -201,4 +240,5 @@ functional ECO changes a copy only.
   time it flat (doc/integration.rst, Open items).
 - The interface lists known limitations of the RTL found by reading it
   (doc/interface.rst, Known limitations). Release 1.0 keeps all of them, and
-  `rmsc_eco2` removes only the weight reads of CNN-off pixels.
+  `rmsc_eco2` removes only the weight reads of CNN-off pixels, and
+  `rmsc_metal` the retry after a read's response.
