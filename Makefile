@@ -483,10 +483,10 @@ metal-synth: metal-src
 # draws the edited nets alone, and the finish stage writes the views. The
 # router's checker in the held route's session does not see every rule
 # against the held wires (sign-off found four corner-spacing markers
-# between the edited nets and held ones), so the incremental detailed route
-# of the ECOs (eco/kit_route.tcl) then runs on the spliced database, keeps
-# every wire that meets the rules and mends the markers; sign-off counts
-# the nets whose wires differ and make check-masks the masks.
+# between the edited nets and held ones), so each round's spliced database
+# is checked afresh (eco/held_check.tcl), and a marker that names an edited
+# net becomes a keep-out for the next round. Sign-off counts the nets whose
+# wires differ and make check-masks the masks.
 METAL_ENV = env START_DB=$(START_DIR)/6_final.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 
 .PHONY: metal metal-stages metal-timing check-metal check-masks check-fingerprint-metal signoff-metal reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal
@@ -499,8 +499,7 @@ metal-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
 	$(call run_stage,metal_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_edit.tcl,$(RESULTS_DIR)/5_metal_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal_edit.tcl)
-	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py,$(RESULTS_DIR)/5_kit_eco.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_eco.odb HELD_LABEL=metal_route $(HELD_ROUTE))
-	$(call run_stage,kit_route,$(RESULTS_DIR)/5_kit_eco.odb $(SETUP) eco/kit_route.tcl,$(RESULTS_DIR)/5_kit_route.odb,$(ROUTE_LOCK) $(RUN_OPENROAD) eco/kit_route.tcl)
+	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py eco/held_check.tcl,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal_route $(HELD_ROUTE))
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 
 metal-timing: metal

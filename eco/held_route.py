@@ -1,5 +1,6 @@
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -71,11 +72,23 @@ if not edited_nets:
 # runs them. The rounds are separate sessions.
 round_number = int(os.environ.get("HELD_ROUND", "1"))
 rounds = int(os.environ.get("HELD_ROUNDS", "8"))
+# Keep-outs come from the check of the spliced database (below), one line
+# each: layer and box in database units. Either list may be missing in a
+# round, and the first round removes any that an earlier run left.
 released_list = os.path.join(results_dir, log_name + "_released.txt")
-released = read_names(released_list) if round_number > 1 else set()
+keepout_list = os.path.join(results_dir, log_name + "_keepouts.txt")
+if round_number == 1:
+    for stale in (released_list, keepout_list):
+        if os.path.exists(stale):
+            os.remove(stale)
+released = read_names(released_list) if os.path.exists(released_list) else set()
+keepouts = []
+if os.path.exists(keepout_list):
+    with open(keepout_list) as lines:
+        keepouts = [line.split() for line in lines if line.strip()]
 route_nets = sorted(set(edited_nets) | released)
-print("held route: round %d of %d, %d edited nets and %d released neighbours"
-      % (round_number, rounds, len(edited_nets), len(released)))
+print("held route: round %d of %d, %d edited nets, %d released neighbours and %d keep-outs"
+      % (round_number, rounds, len(edited_nets), len(released), len(keepouts)))
 
 # SCRATCH SESSION
 # Read from the DEF, since marking nets special in a session read from the
@@ -131,6 +144,15 @@ def near(x_min, y_min, x_max, y_max):
 started = time.time()
 held = 0
 held_shapes = 0
+# The highest routing layer of each held net's wiring, so that a net is
+# released only if the route's layers can draw it again.
+net_top = {}
+
+
+def note_layer(net_name, layer):
+    if layer is not None and layer.getRoutingLevel() > net_top.get(net_name, 0):
+        net_top[net_name] = layer.getRoutingLevel()
+
 for net in block.getNets():
     if net.getName() in route_nets:
         continue
@@ -151,6 +173,11 @@ for net in block.getNets():
             while paths.getNextShape(shape):
                 item = shape.shape
                 point = shape.point
+                if item.isVia():
+                    via = item.getTechVia() or item.getVia()
+                    note_layer(net.getName(), via.getTopLayer())
+                else:
+                    note_layer(net.getName(), item.getTechLayer())
                 if not near(item.xMin(), item.yMin(), item.xMax(), item.yMax()):
                     continue
                 if item.isVia():
@@ -164,6 +191,7 @@ for net in block.getNets():
                                       item.xMax(), item.yMax(), "NONE")
                 held_shapes += 1
         for layer, x_min, y_min, x_max, y_max in wire_patches(wire):
+            note_layer(net.getName(), layer)
             if near(x_min, y_min, x_max, y_max):
                 odb.dbSBox_create(swire, layer, x_min, y_min, x_max, y_max, "NONE")
                 held_shapes += 1
@@ -189,6 +217,16 @@ for name in released:
     if block.findNet(name).getWire() is not None:
         odb.dbWire_destroy(block.findNet(name).getWire())
 
+# KEEP-OUTS
+# Each is a routing blockage on one layer round a marker that the check of
+# an earlier round's spliced database found between a routed net and a held
+# one. The held wires are fixed, so only the routed nets keep clear of it.
+for layer_name, x_min, y_min, x_max, y_max in keepouts:
+    layer = block.getTech().findLayer(layer_name)
+    if layer is None:
+        sys.exit("held route: keep-out on unknown layer %s" % layer_name)
+    odb.dbObstruction_create(block, layer, int(x_min), int(y_min), int(x_max), int(y_max))
+
 # ROUTE
 # The edited nets are local, so they are kept to the lower layers, and the
 # layers above are left as they were.
@@ -212,27 +250,40 @@ violations = int(tcl("detailed_route_num_drvs"))
 print("held route: round %d, %d routing violations" % (round_number, violations))
 if violations and last_round:
     sys.exit("held route: %d routing violations left after %d rounds (%s)" % (violations, rounds, drc_report))
+# A held signal net whose wiring lies within the route's layers may be
+# drawn again beside the edited nets; clock and supply nets never are.
+top_level = block.getTech().findLayer(top_layer).getRoutingLevel()
+
+
+def releasable(name):
+    net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+    if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        return None
+    if net_top.get(net.getName(), 0) > top_level:
+        return None
+    return net.getName()
+
+
+def next_round():
+    os.environ["HELD_ROUND"] = str(round_number + 1)
+    with open("/proc/self/cmdline", "rb") as command:
+        arguments = [part.decode() for part in command.read().split(b"\0") if part]
+    os.execv("/proc/self/exe", arguments)
+
+
 if violations:
     # Signal nets that a marker names beside an edited net. Clock nets stay
     # held, so the tree's wiring is never drawn again.
     with open(drc_report) as report:
         named = set(re.findall(r"net:(\S+)", report.read()))
-    blocking = set()
-    for name in named - set(route_nets):
-        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
-        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
-            continue
-        blocking.add(net.getName())
+    blocking = set(name for name in (releasable(name) for name in named - set(route_nets)) if name)
     if not blocking:
         sys.exit("held route: %d violations, and no held signal net to release (%s)" % (violations, drc_report))
     with open(released_list, "w") as names:
         names.write("".join(name + "\n" for name in sorted(released | blocking)))
     print("held route: %d held nets released for round %d" % (len(blocking), round_number + 1))
     sys.stdout.flush()
-    os.environ["HELD_ROUND"] = str(round_number + 1)
-    with open("/proc/self/cmdline", "rb") as command:
-        arguments = [part.decode() for part in command.read().split(b"\0") if part]
-    os.execv("/proc/self/exe", arguments)
+    next_round()
 
 # SPLICE
 # The edited nets' wires are copied into the start database path by path;
@@ -363,4 +414,85 @@ for name in route_nets:
 print("held route: %d nets spliced into %s (%d edited, %d released; %d points); shapes by layer and via: %s"
       % (len(route_nets), start_db, len(edited_nets), len(released), spliced_shapes,
          ", ".join("%s %d" % item for item in sorted(layer_use.items()))))
-odb.write_db(main, out_db)
+
+# CHECK
+# The router's checker in this session did not see every rule between the
+# routed nets and the held wires (four corner-spacing markers on the metal
+# level's first build were found only by sign-off). So the spliced database
+# is checked afresh in a session of its own, where every net is an ordinary
+# routed net, over the box round the windows. A marker between a routed net
+# and a held signal net whose wiring lies within the route's layers releases
+# that net for the next round, as the router's own markers do; any other
+# marker that names a routed net becomes a keep-out on its layer. Clock and
+# supply nets are never drawn again. Markers between held nets alone are the
+# start database's, and sign-off judges those.
+unchecked_db = out_db + ".unchecked"
+odb.write_db(main, unchecked_db)
+check_report = os.path.join(results_dir, "reports", "%s_check_round%d.rpt" % (log_name, round_number))
+if os.path.exists(check_report):
+    os.remove(check_report)
+check_box = (min(w[0] for w in windows.values()), min(w[1] for w in windows.values()),
+             max(w[2] for w in windows.values()), max(w[3] for w in windows.values()))
+check_env = dict(os.environ, CHECK_DB=unchecked_db, CHECK_REPORT=check_report,
+                 CHECK_BOX=" ".join(str(value) for value in check_box))
+check = subprocess.run([os.readlink("/proc/self/exe"), "-threads", threads, "-no_init", "-exit",
+                        os.path.join(os.path.dirname(os.path.abspath(__file__)), "held_check.tcl")],
+                       env=check_env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+print(check.stdout[-2000:])
+if check.returncode != 0 or not os.path.exists(check_report):
+    sys.exit("held route: the check of the spliced database failed (exit %d)" % check.returncode)
+
+
+# Markers as (type, layer, box in database units, net names). The report
+# gives each marker's kind, sources and box in microns; a marker block that
+# does not parse stops the stage.
+def read_markers(path):
+    with open(path) as report:
+        text = report.read()
+    blocks = [part for part in re.split(r"(?=violation type:)", text) if part.strip()]
+    found = []
+    units = main_block.getDbUnitsPerMicron()
+    for part in blocks:
+        kind = re.match(r"violation type:\s*(.*)", part)
+        box = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)", part)
+        if kind is None or box is None:
+            sys.exit("held route: unparsed marker in %s: %r" % (path, part[:200]))
+        coordinates = [int(round(float(box.group(k)) * units)) for k in range(1, 5)]
+        names = set(name.replace("\\", "") for name in re.findall(r"net:(\S+)", part))
+        found.append((kind.group(1).strip(), box.group(5), coordinates, names))
+    return found
+
+
+markers = read_markers(check_report)
+plain_route_nets = set(name.replace("\\", "") for name in route_nets)
+ours = [marker for marker in markers if marker[3] & plain_route_nets]
+print("held route: round %d, check of the spliced database: %d markers in the box, %d naming a routed net"
+      % (round_number, len(markers), len(ours)))
+for kind, layer_name, coordinates, names in ours:
+    print("held route:   %s on %s at %s, nets %s" % (kind, layer_name, coordinates, " ".join(sorted(names))))
+if ours:
+    if last_round:
+        sys.exit("held route: %d markers of the spliced database name routed nets after %d rounds (%s)"
+                 % (len(ours), rounds, check_report))
+    bloat = int(0.01 * main_block.getDbUnitsPerMicron())
+    freed = set()
+    new_keepouts = []
+    for kind, layer_name, coordinates, names in ours:
+        held_names = set(filter(None, (releasable(name) for name in names - plain_route_nets)))
+        if held_names:
+            freed |= held_names
+        else:
+            new_keepouts.append((layer_name, coordinates[0] - bloat, coordinates[1] - bloat,
+                                 coordinates[2] + bloat, coordinates[3] + bloat))
+    with open(released_list, "w") as lines:
+        lines.write("".join(name + "\n" for name in sorted(released | freed)))
+    with open(keepout_list, "w") as lines:
+        for keepout in [tuple(k) for k in keepouts] + new_keepouts:
+            lines.write("%s %s %s %s %s\n" % keepout)
+    os.remove(unchecked_db)
+    print("held route: %d held nets released and %d keep-outs added for round %d"
+          % (len(freed), len(new_keepouts), round_number + 1))
+    sys.stdout.flush()
+    next_round()
+os.replace(unchecked_db, out_db)
+print("held route: %s written" % out_db)
