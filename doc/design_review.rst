@@ -343,14 +343,18 @@ S3 in part and S5; S4 has no run, since the fix uses no spare flop.
        and there is no repair stage.
      - Sign-off's ``frozen`` (base layers and layers) and nets-rerouted
        figure on ``rmsc_metal``, the timing table before and after, and
-       ``make check-masks`` (run clean_c10). The held route routed the
-       fix's four nets clean in its own session, but sign-off found four
-       corner-spacing markers against held wires, so the incremental route
-       runs after it and mends them, but it reworked markers over the whole
-       die and moved 74 neighbours, one via of a clock root net on M6
-       among them, so ``frozen`` fails on ``rmsc_metal`` (signoff/pending).
-       The held route of the spare level's tie nets never converged, and
-       that level uses the incremental route.
+       ``make check-masks`` (run clean_c11). The held route's session does
+       not report every rule against held wires (four corner-spacing
+       markers found only by sign-off in run clean_c10, where an
+       incremental route mended them and moved a clock root net's via on
+       M6). Each round's spliced database is now checked afresh
+       (``eco/held_check.tcl``); a marker releases the held signal net that
+       it names, if that net lies within M2 to M4, or else becomes a
+       keep-out. In clean_c11 four rounds ended with no marker naming a
+       routed net, six neighbours released and four keep-outs, and
+       ``frozen`` passed with M5 to M9 unchanged. The held route of the
+       spare level's tie nets never converged, and that level uses the
+       incremental route (signoff/pending).
    * - S3
      - medium
      - Five levels one after another take about 8.5 hours, a route beside

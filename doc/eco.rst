@@ -608,22 +608,30 @@ which it only reads:
   stops if any instance's master, place or orientation changed. It writes
   the spares used and the nets to route (build/rmsc_metal/metal_changes.txt).
 - ``metal_route`` routes the edited nets alone with the held route
-  (``eco/held_route.py``): the four nets routed clean in the first round in
-  about a minute, with every other net held. Two faults of the held route
-  showed at sign-off of the first build and were mended: the router's
-  patches of the held nets were left out of the session, and the splice
-  wrote the edited nets' patches as empty shapes at the origin (24, found
-  by ``lvs`` and ``drc`` as database shapes missing from the GDS). The
-  splice now copies each patch's offsets and compares patches too
+  (``eco/held_route.py``), with every other net held as special wiring and
+  the route kept to M2 to M4. Two faults of the held route showed at
+  sign-off of the first build and were mended: the router's patches of the
+  held nets were left out of the session, and the splice wrote the edited
+  nets' patches as empty shapes at the origin (24, found by ``lvs`` and
+  ``drc`` as database shapes missing from the GDS). The splice now copies
+  each patch's offsets and compares patches too
   (runs/own_checks_spare.rst).
-- Sign-off's routing check still found four corner-spacing markers on M2
-  and M3 between the edited nets and held ones (a spare's tie net, a clock
-  leaf net and two signal nets), which the router's checker in the held
-  session did not report. ``kit_route``, the incremental detailed route of
-  the earlier ECOs, therefore runs on the spliced database: it keeps every
-  wire that meets the rules and mends the markers. This is the incremental
-  route standing in for the held route's last step, and sign-off's
-  nets-rerouted figure and ``make check-masks`` count what it moved.
+- The router's checker in the held session does not report every rule
+  between the routed nets and the held wires: the four nets routed with no
+  marker in their session, and sign-off's routing check then found four
+  corner-spacing markers on M2 and M3 against held ones. From run clean_c11
+  on, each round of the held route therefore checks its spliced database
+  afresh in a session of its own (``eco/held_check.tcl``: the router's
+  checker over the box round the windows, with every net an ordinary routed
+  net, as sign-off runs it). A marker between a routed net and a held
+  signal net whose wiring lies within M2 to M4 releases that net, which the
+  next round routes again beside the edited ones; any other such marker
+  (a clock net, or a net with wiring above M4) becomes a routing keep-out
+  on its layer round the marker for the next round. Clock and supply nets
+  are never drawn again, and nothing above M4 is. Markers between held nets
+  alone are the start database's, and sign-off judges them. The incremental
+  route that followed the held route in run clean_c10 is gone from the
+  level.
 - ``kit_finish`` writes the database, views, GDS and SPEF with no
   threshold-voltage swap. There is no repair stage, since a swap would
   change the base layers.

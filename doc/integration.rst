@@ -544,9 +544,9 @@ fingerprint names (signoff/rmsc_spare.fingerprint).
 
 ``rmsc_metal`` makes the first such fix, release 1.3: a read's response
 waits for its handshake with the pixel side to end. The ports, outline,
-pins and base layers are those of ``rmsc_spare``; M1 to M5 and V1 to V5
-change (doc/eco.rst, Metal-only fix). The level is not signed off yet, since
-its repair route moved one via of a clock root net on the held layer M6. For the parent one timing changes at the ring: a memory
+pins and base layers are those of ``rmsc_spare``; M1 to M4 and V1 to V3
+change, and M5 to M9 with their vias are those of ``rmsc_spare`` (doc/eco.rst,
+Metal-only fix; run clean_c11). For the parent one timing changes at the ring: a memory
 read is answered in the slot driven on edge N + 8 at the latest instead of
 N + 6 (Lowan-RMSC interface, Memory handshake timing), which the bench
 bounds by 7 ring cycles instead of 5, and an access that arrives once
