@@ -303,7 +303,9 @@ simulation over 80 clock phases and by the bench run ``metal_phase``).
 
 Five faults in the method were found and fixed in the plan. Run clean_c10
 (runs/clean_c10.rst) built both levels and made the runs that cover S1, S2,
-S3 in part and S5; S4 has no run, since the fix uses no spare flop.
+S3 in part and S5; run clean_c11 (runs/clean_c11.rst) rebuilt all five
+levels from an empty folder and covers S2 (``frozen`` passes on the metal level)
+and S3 in part; S4 has no run, since the fix uses no spare flop.
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +365,13 @@ S3 in part and S5; S4 has no run, since the fix uses no spare flop.
      - Detailed routes hold ``ROUTE_LOCK`` alone, each level's sign-off runs
        beside the next level's stages with six jobs (``make signoff``, two
        jobs), and the held routes see only windows round their nets.
-     - One measured ``make signoff`` of all five levels. Run clean_c9
-       built the three released levels in 2 hours 45 minutes; run clean_c10
-       built the two new levels (the spare route 31 minutes, not minutes)
-       and judged all five in one ``make signoff`` on that build folder.
-       A run from an empty folder has not been measured.
+     - One measured ``make signoff`` of all five levels. Run clean_c11
+       rebuilt the first four levels from an empty build folder in one
+       ``make spare`` (3 hours 25 minutes; the spare route 28 minutes, not
+       minutes), the metal level in 7 minutes (its held route 278 s), and
+       judged all five in one ``make signoff`` on that folder
+       (runs/clean_c11.rst). A single ``make signoff`` from an empty
+       folder, with the sign-off runs beside the routes, was not run.
    * - S4
      - low
      - The nearest leaf net of a domain is often a gated one, so a spare

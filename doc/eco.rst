@@ -636,36 +636,43 @@ which it only reads:
   threshold-voltage swap. There is no repair stage, since a swap would
   change the base layers.
 
-Changes and timing in run clean_c10 (runs/clean_c10.rst):
+Changes and timing in run clean_c11 (runs/clean_c11.rst), from the held
+route with the fresh check of each round (four rounds, 278 s) and
+sign-off:
 
 ============================================ =====================
 change                                       count
 ============================================ =====================
 spares used                                  1 AND2 (714 left)
 cells added, removed, resized or moved       0
-nets edited and routed by the held route     4
-nets whose wires differ (sign-off)           78 (74 neighbours)
-masks changed (``make check-masks``)         M1 to M5, V1 to V5
+nets routed by the held route                10 (4 edited, 6 released)
+keep-outs round markers on clock nets or     4
+nets with wiring above M4
+nets whose wires differ (sign-off)           9
+masks changed (``make check-masks``)         M1 to M4, V1 to V3
 ============================================ =====================
 
 ====== ====== ================== ================= ===========
 mode   corner setup before/after hold before/after slew misses
 ====== ====== ================== ================= ===========
-func   SS     +16.3 / +14.7      +13.7 / +13.0     0 / 0
-func   TT     +246.1 / +246.7    +10.6 / +10.1     0 / 0
-func   FF     +363.3 / +363.9    +5.2 / +5.6       0 / 0
-shift  SS     +218.6 / +218.6    +13.7 / +13.0     0 / 0
+func   SS     +16.3 / +16.3      +13.7 / +13.7     0 / 0
+func   TT     +246.1 / +246.1    +10.6 / +10.6     0 / 0
+func   FF     +363.3 / +363.3    +5.2 / +5.2       0 / 0
+shift  SS     +218.6 / +218.5    +13.7 / +13.7     0 / 0
 ====== ====== ================== ================= ===========
 
 Slack in ps, before on ``rmsc_spare`` and after on ``rmsc_metal``, from
-``make metal-timing``; the shift rows at TT and FF are in
-build/rmsc_metal/metal_timing.txt. The incremental route after the held
-route met 136 markers over the die in its first pass, where sign-off had
-found four, and reworked those places: it moved 74 neighbours, among them
-the via stack of a clock root net some 60 um from the fix, whose VIA56 is
-gone. Sign-off's ``frozen`` fails on that change to the held layer M6, so
-``rmsc_metal`` is not signed off (signoff/pending). Our mask check holds M6
-to M9 and their vias, whose union of shapes is unchanged, and passes.
+``make metal-timing`` in run clean_c11 (build/rmsc_metal/metal_timing.txt,
+which also holds the shift rows at TT and FF: setup +420.7 / +420.6 and
++532.3 / +532.3, hold as in ``func``); sign-off's slack on ``rmsc_metal``
+gives the same figures. The fix's paths are not among the worst, so no
+slack moved by more than 0.1 ps.
+In run clean_c10 the incremental route that then followed the held route
+met 136 markers over the die in its first pass, where sign-off had found
+four, and reworked those places: 78 nets differed, M1 to M5 and V1 to V5
+changed, and the via stack of a clock root net some 60 um from the fix lost
+its VIA56, so sign-off's ``frozen`` failed on M6. That route is gone from
+the level.
 
 ``make metal-timing`` times ``rmsc_spare`` (before) and ``rmsc_metal``
 (after). ``make check-fingerprint-metal`` holds the fix to the release's

@@ -102,6 +102,12 @@ clean_c10 spare     3        sign-off   +16.3    0        +5.2      n/a   0     
 clean_c10 metal     3        held route n/a      n/a      n/a       n/a   0 (stage) n/a
 clean_c10 metal     3        kit route  n/a      n/a      n/a       n/a   0         n/a
 clean_c10 metal     3        sign-off   +14.7    0        +5.6      n/a   0         8,258 (sign-off)
+clean_c11           3        sign-off   +30.2    0        +4.4      n/a   0         8,183 (sign-off)
+clean_c11 kit ECO   3        sign-off   +16.3    0        +5.2      n/a   0         8,181 (sign-off)
+clean_c11 eco2      3        sign-off   +14.7    0        +5.6      n/a   0         8,181 (sign-off)
+clean_c11 spare     3        sign-off   +16.3    0        +5.2      n/a   0         8,258 (sign-off)
+clean_c11 metal     3        held route n/a      n/a      n/a       n/a   0 (stage) n/a
+clean_c11 metal     3        sign-off   +16.3    0        +5.2      n/a   0         8,258 (sign-off)
 =================== ======== ========== ======== ======== ========= ===== ========= =====================
 
 The first flow's detailed routing was stopped after 30 minutes in its first
@@ -184,4 +190,9 @@ tape-out database) and of the metal-only fix (``rmsc_metal``) on clean_c9's
 build folder, and one recorded ``make signoff`` of all five levels. The
 spare level's tie nets were routed by the incremental route; the fix's
 four nets by the held route, with the incremental route after it to mend
-four corner-spacing markers. It holds releases 1.2 and 1.3.
+four corner-spacing markers. It holds release 1.2.
+
+clean_c11.rst records the rebuild of all five levels on a new machine from
+an empty build folder, the metal-only fix's held route with a fresh check
+of each round's spliced database (the incremental route after it is gone),
+and one recorded ``make signoff`` of all five levels.

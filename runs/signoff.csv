@@ -59,18 +59,18 @@ rmsc_metal,bench_pixels_per_kilocycle,1000
 rmsc_metal,cell_area_um2,8258.48
 rmsc_metal,core_area_um2,41419.6
 rmsc_metal,die_area_um2,42358
-rmsc_metal,eco_nets_rerouted,78
+rmsc_metal,eco_nets_rerouted,9
 rmsc_metal,excepted_endpoints,2908
 rmsc_metal,exceptions,17
-rmsc_metal,hold_slack_ns,0.005571
+rmsc_metal,hold_slack_ns,0.005184
 rmsc_metal,max_delays_ns,1
 rmsc_metal,metal_cells_changed,0
 rmsc_metal,period_ns,1
 rmsc_metal,power_mw,109.951
-rmsc_metal,setup_slack_ns,0.014724
+rmsc_metal,setup_slack_ns,0.016314
 rmsc_metal,synth_cells,58271
 rmsc_metal,timed_endpoints,32349
-rmsc_metal,wire_length_um,556153
+rmsc_metal,wire_length_um,556146
 rmsc_spare,bench_cnn_off_from_ns,161.5
 rmsc_spare,bench_cnn_off_to_ns,5117.5
 rmsc_spare,bench_latency_margin_cycles,2
