@@ -148,3 +148,11 @@ doubly patched RTL's synthesis. Slack per corner and mode equals ``rmsc_spare``'
 and 9 nets whose wires differ from ``rmsc_spare``'s, where the held route
 drew 10 (4 edited, 6 released); which of the 10 sign-off found unchanged
 was not traced.
+
+The metal level's power stages on the bench's activity (``make
+power-metal``, with its views, ``make views-metal``) ran in the project's
+checkout at the content of commit 1599eba while the record judged the
+earlier levels, so that the record found them up to date: on the workload
+(CNN on) 60.91 mW at SS with a worst ``VDD`` drop of 8.69 mV, on the CNN-off
+run 50.87 mW and 8.66 mV; the activity simulations took 1,627 s and
+1,538 s, the power runs 299 s and 277 s.
