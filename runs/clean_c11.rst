@@ -18,8 +18,9 @@ and signs all five levels off. Every OpenROAD stage ran at 8 threads with
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit
   1599eba, inside the project's folder so that ``lock`` is judged, found
   every stage of the five levels up to date by content and judged all five
-  with the command and our own scripts. It started at 02:25; its results
-  are below as far as they had come when this was written.
+  with the command and our own scripts, from 02:25 to 05:30 (3 hours 5
+  minutes, the power stages of the first four levels included), and
+  exited 0 with build/signoff/failed empty.
 
 So the five levels took two build commands and one judging command in one
 session; ``make signoff`` alone from an empty folder would run the same
@@ -134,7 +135,11 @@ figures equal to run clean_c10's; their rows of runs/signoff.csv came out
 unchanged. That make judges ``rmsc_metal`` last, so its row
 was recorded first by ``signoff run signoff/rmsc_metal.toml -j 6 --record``
 in a second clean clone at commit 1599eba, on the same build folder:
-SIGNOFF PASS with 29 checks. Its ``record`` item is then not applicable,
+SIGNOFF PASS with 29 checks. The make's own judgement of the level then
+passed too (29 checks) and wrote the same row, and every own script of the
+level passed: fingerprint (0 differences), spares (1 used, 714 left), masks,
+timing, reset simulation, scan shift, clock report (skew 62.8, 58.6 and
+57.6 ps at SS, TT and FF). With ``--record`` the ``record`` item is not applicable,
 and the row changes from run clean_c10's failing build: nets rerouted 78 to
 9, setup slack +14.724 to +16.314 ps, hold slack +5.571 to +5.184 ps, wire
 length 556,153 to 556,146 um. A run of the same configuration in the

@@ -35,12 +35,14 @@ machine from an empty build folder: `make spare` in a clean clone at commit
 5a4369c built the first four in 3 hours 25 minutes, and `make metal` the
 metal-only fix in 7 minutes with its new held route. One `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone at commit 1599eba, inside the
-project's folder so that `lock` is judged, judged the first four: `rmsc`
-SIGNOFF PASS with 28 checks, `rmsc_eco`, `rmsc_eco2` and `rmsc_spare` with
-29 each, their rows of runs/signoff.csv unchanged. `rmsc_metal`'s row was
-recorded by `signoff run signoff/rmsc_metal.toml --record` in a second clean
-clone at the same commit, since the make judges that level last: SIGNOFF
-PASS with 29 checks. The metal-only fix's held route now checks each
+project's folder so that `lock` is judged, judged all five with the command
+and our own scripts in 3 hours 5 minutes and exited 0 with no miss listed:
+`rmsc` SIGNOFF PASS with 28 checks, `rmsc_eco`, `rmsc_eco2`, `rmsc_spare`
+and `rmsc_metal` with 29 each. The first four rows of runs/signoff.csv came
+out unchanged; `rmsc_metal`'s new row was first recorded by `signoff run
+signoff/rmsc_metal.toml --record` in a second clean clone at the same
+commit (SIGNOFF PASS, 29 checks), since the make judges that level last,
+and the make's own record of it wrote the same row. The metal-only fix's held route now checks each
 round's spliced database afresh and releases or keeps out what the check
 names, so it moves no wire but those of its 4 nets and 6 released
 neighbours: 9 nets rerouted, masks M1 to M4 and V1 to V3 changed, M5 to M9
@@ -234,7 +236,7 @@ functional ECO changes a copy only.
   from an empty build folder: in run clean_c11 (one session) `make spare`
   built the first four levels from an empty folder in 3 hours 25 minutes,
   `make metal` the fifth in 7 minutes, and one `make signoff` judged all
-  five on that folder (runs/clean_c11.rst). A single command would take
+  five on that folder in 3 hours 5 minutes (runs/clean_c11.rst). A single command would take
   longer, since each route waits for the sign-off runs beside it.
 - The functional ECO's route rewired 106 nets for the 7 whose pins changed,
   and its worst SS setup read 1.6 ps lower than in the editing session
