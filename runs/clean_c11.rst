@@ -161,3 +161,22 @@ earlier levels, so that the record found them up to date: on the workload
 (CNN on) 60.91 mW at SS with a worst ``VDD`` drop of 8.69 mV, on the CNN-off
 run 50.87 mW and 8.66 mV; the activity simulations took 1,627 s and
 1,538 s, the power runs 299 s and 277 s.
+
+Release
+-------
+
+At commit d887fb8, which adds ``rmsc_metal``'s new row to runs/signoff.csv,
+``signoff run signoff/NAME.toml --release`` ran in a clean clone for all
+five configurations, each into a folder of its own outside the build
+folder. Five at once with 2 jobs each beside the record's last judgement
+ran out of memory: the kernel stopped the runs of ``rmsc_spare`` and
+``rmsc_metal`` and one routing tile of ``rmsc`` (an ERROR item there). They
+were run again with fewer beside each other. These ended::
+
+    SIGNOFF PASS rmsc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The runs for ``rmsc_metal`` and ``rmsc`` were still running when this was
+written, so release 1.3 is not declared here. CI (``.ci/run`` with an empty
+``HOME``) passed at commit 1599eba in 709 s.

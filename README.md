@@ -47,9 +47,12 @@ round's spliced database afresh and releases or keeps out what the check
 names, so it moves no wire but those of its 4 nets and 6 released
 neighbours: 9 nets rerouted, masks M1 to M4 and V1 to V3 changed, M5 to M9
 unchanged (our mask check; sign-off's `frozen` holds M6 to M9).
-**Release 1.2 is commit 06a2d7e** (run clean_c10), and release 1.3 is the
-commit that adds `rmsc_metal`'s new row to runs/signoff.csv once the release
-bars pass there (runs/clean_c11.rst, Release).
+**Release 1.2 is commit 06a2d7e** (run clean_c10). Release 1.3 is to be
+commit d887fb8, which adds `rmsc_metal`'s new row to runs/signoff.csv: the
+release bars passed there for `rmsc_eco`, `rmsc_eco2` and `rmsc_spare`
+(30 checks each), and those of `rmsc_metal` and `rmsc` were still running
+when this was written (runs/clean_c11.rst, Release), so release 1.3 is not
+declared yet.
 
 One item stands open (signoff/pending and Open items below): the spare
 level's tie nets are routed by the incremental route, which moved 394
