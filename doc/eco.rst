@@ -648,7 +648,9 @@ cells added, removed, resized or moved       0
 nets routed by the held route                10 (4 edited, 6 released)
 keep-outs round markers on clock nets or     4
 nets with wiring above M4
-nets whose wires differ (sign-off)           9
+nets whose wires differ (sign-off)           9 (the released ``_021390_``
+                                             was drawn again with the same
+                                             wiring)
 masks changed (``make check-masks``)         M1 to M4, V1 to V3
 ============================================ =====================
 

@@ -151,8 +151,13 @@ doubly patched RTL's synthesis. Slack per corner and mode equals ``rmsc_spare``'
 +246.1 and +363.3 ps in ``func`` at SS, TT and FF, hold +13.7, +10.6 and
 +5.2 ps in both modes; clock skew 62.8 ps, clock-pin slew 36.9 ps,
 and 9 nets whose wires differ from ``rmsc_spare``'s, where the held route
-drew 10 (4 edited, 6 released); which of the 10 sign-off found unchanged
-was not traced.
+drew 10 (4 edited, 6 released). The one that sign-off found unchanged is
+the released ``_021390_``, which the held route drew again with the same
+wiring: ``scripts/def_net_diff.py`` on the final DEF files of
+``rmsc_spare`` and ``rmsc_metal`` of this run, run afterwards, gives the
+same connections and wiring for it, the same connections and new wiring
+for the other five released nets, and new connections and wiring for the
+four edited ones.
 
 The metal level's power stages on the bench's activity (``make
 power-metal``, with its views, ``make views-metal``) ran in the project's

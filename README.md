@@ -190,7 +190,7 @@ flat timing.
 | flow/, blocks/rmsc/ | the Tcl flow and the block's setup, floorplan, clock and ECO files |
 | eco/ | the kit update and its ECO, the functional ECO (patches, design file, edit stage), the spare cells and the metal-only fix (patches, edit and route stages) |
 | signoff/ | the sign-off configurations and the locked limits |
-| scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO, spares, base-layer fingerprint, changed masks) |
+| scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO, spares, base-layer fingerprint, changed masks) and a per-net wiring comparison of two DEF files |
 | doc/ | specification, interface, integration, ECO notes, verification plan, design review |
 | runs/ | run records, report excerpts and layout pictures |
 
