@@ -182,6 +182,14 @@ were run again with fewer beside each other. These ended::
     SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rmsc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The runs for ``rmsc_metal`` and ``rmsc`` were still running when this was
-written, so release 1.3 is not declared here. CI (``.ci/run`` with an empty
-``HOME``) passed at commit 1599eba in 709 s.
+The runs for ``rmsc_metal`` and ``rmsc`` were run again in the next
+session, in the same clean clone at commit d887fb8 on the same build
+folder, two beside each other with 3 jobs each (06:33 to 07:18 UTC), and
+ended::
+
+    SIGNOFF PASS rmsc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So release 1.3 is commit d887fb8: every configuration passed its release
+run there (the five runs' output is in runs/release_13.rst). CI (``.ci/run`` with an empty ``HOME``) passed at commit 1599eba
+in 709 s.

@@ -195,4 +195,5 @@ four corner-spacing markers. It holds release 1.2.
 clean_c11.rst records the rebuild of all five levels on a new machine from
 an empty build folder, the metal-only fix's held route with a fresh check
 of each round's spliced database (the incremental route after it is gone),
-and one recorded ``make signoff`` of all five levels.
+and one recorded ``make signoff`` of all five levels. It holds release 1.3,
+whose five release runs are in release_13.rst.

@@ -47,12 +47,13 @@ round's spliced database afresh and releases or keeps out what the check
 names, so it moves no wire but those of its 4 nets and 6 released
 neighbours: 9 nets rerouted, masks M1 to M4 and V1 to V3 changed, M5 to M9
 unchanged (our mask check; sign-off's `frozen` holds M6 to M9).
-**Release 1.2 is commit 06a2d7e** (run clean_c10). Release 1.3 is to be
-commit d887fb8, which adds `rmsc_metal`'s new row to runs/signoff.csv: the
-release bars passed there for `rmsc_eco`, `rmsc_eco2` and `rmsc_spare`
-(30 checks each), and those of `rmsc_metal` and `rmsc` were still running
-when this was written (runs/clean_c11.rst, Release), so release 1.3 is not
-declared yet.
+**Release 1.3 is commit d887fb8** (run clean_c11), which adds
+`rmsc_metal`'s new row to runs/signoff.csv: `signoff run signoff/NAME.toml
+--release` in a clean clone at that commit passed for all five
+configurations, each into a folder of its own (`rmsc` SIGNOFF PASS with 29
+checks, `rmsc_eco`, `rmsc_eco2`, `rmsc_spare` and `rmsc_metal` with 30
+each; runs/clean_c11.rst, Release). **Release 1.2 is commit 06a2d7e** (run
+clean_c10).
 
 One item stands open (signoff/pending and Open items below): the spare
 level's tie nets are routed by the incremental route, which moved 394
