@@ -355,8 +355,9 @@ and S3 in part; S4 has no run, since the fix uses no spare flop.
        keep-out. In clean_c11 four rounds ended with no marker naming a
        routed net, six neighbours released and four keep-outs, and
        ``frozen`` passed with M5 to M9 unchanged. The held route of the
-       spare level's tie nets never converged, and that level uses the
-       incremental route (signoff/pending).
+       spare level's tie nets never converged in five attempts, the last
+       with this releasing route (doc/eco.rst, Spare cells), and that level
+       uses the incremental route (signoff/pending).
    * - S3
      - medium
      - Five levels one after another take about 8.5 hours, a route beside

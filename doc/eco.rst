@@ -534,6 +534,33 @@ which the metal-only fix's route showed (below). Once more with the patches
 held (run clean_c10): 95 markers after the first round and 1,075 after the
 second round's first pass, so that fault was not the cause.
 
+A fifth attempt ran the metal-only fix's held route as it now stands (a
+marker in the session releases the held signal nets that it names whose
+wiring lies within M2 to M4; a clean session's spliced database is then
+checked afresh) on run clean_c11's spare edit, in a scratch folder after
+that run (``RESULTS_DIR`` there, ``HELD_START_DB``, ``HELD_DEF`` and
+``HELD_NETS`` from build/rmsc_spare, 8 threads). No round's session ended
+clean, so the fresh check never ran:
+
+===== ================== ======================== =====================
+round markers in session held nets released after special-wired windows
+===== ================== ======================== =====================
+1     95                 50                       110
+2     35                 5                        160
+3     47                 9                        165
+4     45                 4                        174
+5     31                 5                        178
+6     28                 1                        183
+===== ================== ======================== =====================
+
+Of round 6's 28 markers, 23 were shorts (M2 and M3 mostly) between a tie
+net and a held net that may not be released (a clock net or one with
+wiring above M4), and 12 lay at cluster c12. Round 7's passes grew to
+28.6 GB and the kernel stopped the session, which ran beside a detailed
+route of the flow. So releasing neighbours did not converge for the tie
+nets either: the tie pins under wires that stay held need those wires
+moved, which only the incremental route does.
+
 The spare cells lie in former fill sites, under wires that the start
 database ran over those sites, so a route that may not move those wires
 has no room for the tie pins' access. A held route serves where the

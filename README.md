@@ -226,9 +226,10 @@ functional ECO changes a copy only.
   metal-only fix's held route (4 rounds in 278 s, run clean_c11).
 - The spare level's tie nets are routed by the incremental route, which
   moved 394 neighbours (504 nets rerouted in all), and not by the route
-  that holds every other net's wiring: that route did not converge in four
-  attempts (doc/eco.rst, Spare cells; signoff/pending, row
-  `spare_route_held`).
+  that holds every other net's wiring: that route did not converge in five
+  attempts, the last with the metal level's releasing route (28 markers
+  after six rounds, 74 neighbours released; doc/eco.rst, Spare cells;
+  signoff/pending, row `spare_route_held`).
 - The router's checker inside the held route's session does not report
   every rule between routed nets and held special wiring (four
   corner-spacing markers on M2 and M3 in run clean_c10, seen only by
