@@ -646,8 +646,15 @@ which it only reads:
 - The router's checker in the held session does not report every rule
   between the routed nets and the held wires: the four nets routed with no
   marker in their session, and sign-off's routing check then found four
-  corner-spacing markers on M2 and M3 against held ones. From run clean_c11
-  on, each round of the held route therefore checks its spliced database
+  corner-spacing markers on M2 and M3 against held ones. The miss lies in
+  the checker with the neighbours as special wiring, not in the router's
+  passes: ``scripts/held_session_check.py`` runs round 1 of the held route
+  on run clean_c11's metal edit and then the router's checker in that same
+  session over the same box, which found 0 markers, where the checker on
+  the spliced database (the same shapes, every net ordinary) found 22, 4
+  of them naming a routed net (run clean_c12). Which rule of the checker
+  passes over special wiring was not traced in its source. From run
+  clean_c11 on, each round of the held route therefore checks its spliced database
   afresh in a session of its own (``eco/held_check.tcl``: the router's
   checker over the box round the windows, with every net an ordinary routed
   net, as sign-off runs it). A marker between a routed net and a held

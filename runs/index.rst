@@ -197,3 +197,9 @@ an empty build folder, the metal-only fix's held route with a fresh check
 of each round's spliced database (the incremental route after it is gone),
 and one recorded ``make signoff`` of all five levels. It holds release 1.3,
 whose five release runs are in release_13.rst.
+
+clean_c12.rst records the release runs that completed release 1.3, one
+``make signoff`` of all five levels from an empty build folder, and three
+traces on run clean_c11's databases: the net that sign-off found
+unchanged, the checker inside the held route's session, and a fifth held
+route of the spare level's tie nets.

@@ -1,0 +1,85 @@
+Release 1.3, one make signoff from an empty folder, and three traces
+====================================================================
+
+Run clean_c12 declares release 1.3, builds and judges all five levels with
+one ``make signoff`` from an empty build folder, and traces three open
+items of run clean_c11 on that run's databases (build folder of run
+clean_c11, at the content of commit 1599eba). Every OpenROAD session ran
+at 8 threads.
+
+Release 1.3
+-----------
+
+The release runs of ``rmsc`` and ``rmsc_metal`` at commit d887fb8 were run
+again, two beside each other with 3 jobs each (06:33 to 07:18 UTC): both
+passed (``rmsc`` SIGNOFF PASS with 29 checks, ``rmsc_metal`` with 30). With
+the three runs of run clean_c11 every configuration passed at that commit,
+so release 1.3 is commit d887fb8 (runs/clean_c11.rst, Release; the five
+runs' output is in runs/release_13.rst).
+
+The net that sign-off found unchanged
+-------------------------------------
+
+The metal-only fix's held route drew 10 nets (4 edited, 6 released
+neighbours) and sign-off counted 9 nets rerouted. ``scripts/def_net_diff.py``
+on the final DEF files of ``rmsc_spare`` and ``rmsc_metal``::
+
+    _000020_: connections differ, wiring differs
+    _007047_: connections differ, wiring differs
+    metal_response_request: connections differ, wiring differs
+    spare_c02_tie0_lo: connections differ, wiring differs
+    _003335_: connections same, wiring differs
+    _003611_: connections same, wiring differs
+    _009255_: connections same, wiring differs
+    _015324_: connections same, wiring differs
+    _021390_: connections same, wiring same
+    net8770: connections same, wiring differs
+
+The released ``_021390_`` was drawn again with the same wiring, so 9 nets
+differ. The script exits 1 on a net that neither file holds (seen with a
+made-up name).
+
+The checker inside the held route's session
+-------------------------------------------
+
+``scripts/held_session_check.py`` runs round 1 of ``eco/held_route.py`` on
+the metal edit (``build/rmsc_metal/5_metal_edit.def``, its 4 edited nets,
+in a scratch folder) up to the end of its detailed route, then the
+router's checker in the same session over the box round the windows, with
+the held nets still special wiring (52 s, 2.7 GB)::
+
+    held session check: router passes left 0 markers; the checker in the session found 0 in the box, 0 naming a routed net
+
+Run clean_c11's fresh check of round 1's spliced database, over the same
+box with the same shapes as ordinary wiring (build/rmsc_metal/reports/
+metal_route_check_round1.rpt), found 22 markers, 4 of them naming a routed
+net (the four corner-spacing markers of runs/clean_c11.rst). So the miss
+is the checker's once the neighbours are special wiring, not the router's
+passes; which of its rules passes over special wiring was not traced in
+the router's source.
+
+A fifth held route of the spare level's tie nets
+------------------------------------------------
+
+``eco/held_route.py`` as the metal level now runs it (markers in the
+session release the held signal nets they name whose wiring lies within M2
+to M4; a clean session's spliced database is checked afresh) ran on run
+clean_c11's spare edit (``HELD_START_DB``, ``HELD_DEF`` and ``HELD_NETS``
+from build/rmsc_spare, 110 tie nets, a scratch ``RESULTS_DIR``), from 06:46
+to 07:43 UTC. Markers left in the session after each round's five passes:
+95, 35, 47, 45, 31 and 28, with 50, 5, 9, 4, 5 and 1 neighbours released
+(74 in all); no session ended clean, so the fresh check never ran. Of round
+6's 28 markers, 23 were shorts between a tie net and a held net that may
+not be released (a clock net or one with wiring above M4), and 12 lay at
+cluster c12. Round 7's passes grew to 28.6 GB beside the flow's detailed
+route below, and the kernel stopped the session (exit 137). The spare
+level keeps the incremental route (doc/eco.rst, Spare cells;
+signoff/pending, row ``spare_route_held``).
+
+One make signoff from an empty build folder
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 07:13 UTC in a clean
+clone at commit c5dbfef, inside the project's folder so that ``lock`` is
+judged, with the locked limits beside it and an empty build folder. It was
+still running when this was written.

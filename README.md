@@ -235,8 +235,12 @@ functional ECO changes a copy only.
   corner-spacing markers on M2 and M3 in run clean_c10, seen only by
   sign-off). The metal level's held route therefore checks each round's
   spliced database afresh and releases six held signal nets and keeps four
-  places out (doc/eco.rst, Metal-only fix); the cause inside the router
-  was not traced.
+  places out (doc/eco.rst, Metal-only fix). The miss is the checker's with
+  the neighbours as special wiring, not the router's passes': run in the
+  held route's own session after its route, the checker found 0 markers in
+  the box where the fresh check of the spliced database found 22, 4 naming
+  a routed net (`scripts/held_session_check.py`, run clean_c12); which of
+  its rules passes over special wiring was not traced.
 - The five levels have not been built and judged by one `make signoff`
   from an empty build folder: in run clean_c11 (one session) `make spare`
   built the first four levels from an empty folder in 3 hours 25 minutes,
