@@ -372,7 +372,10 @@ and S3 in part; S4 has no run, since the fix uses no spare flop.
        minutes), the metal level in 7 minutes (its held route 278 s), and
        judged all five in one ``make signoff`` on that folder
        (runs/clean_c11.rst). A single ``make signoff`` from an empty
-       folder, with the sign-off runs beside the routes, was not run.
+       folder (run clean_c12) had built all five levels and judged each
+       SIGNOFF PASS 5 hours 25 minutes in, the routes waiting for the
+       sign-off runs beside them; its exit was not yet recorded
+       (runs/clean_c12.rst).
    * - S4
      - low
      - The nearest leaf net of a domain is often a gated one, so a spare

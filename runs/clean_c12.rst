@@ -81,5 +81,42 @@ One make signoff from an empty build folder
 
 ``make signoff SIGNOFF_FLAGS=--record`` started at 07:13 UTC in a clean
 clone at commit c5dbfef, inside the project's folder so that ``lock`` is
-judged, with the locked limits beside it and an empty build folder. It was
-still running when this was written.
+judged, with the locked limits beside it and an empty build folder, as one
+command. By 12:38 UTC (5 hours 25 minutes in) it had built all five levels
+and the sign-off command had judged each:
+
+=========== ==================================================================
+level       verdict
+=========== ==================================================================
+rmsc        SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+rmsc_eco    SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+rmsc_eco2   SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+rmsc_spare  SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+rmsc_metal  SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+=========== ==================================================================
+
+With ``--record`` each run wrote its row of runs/signoff.csv, and the
+clone's file equals the committed one (``git status`` clean), so every
+figure of the five levels came out as in run clean_c11. build/signoff/failed
+was empty at that time; the spare level's power stages and the metal
+level's own scripts were still running, so the make's exit is not recorded
+here.
+
+Stage times (with ``/usr/bin/time``; a route's time includes its wait for
+the sign-off run beside it, which holds the route lock shared):
+
+=================== ======== ===========================================
+stage               time     notes
+=================== ======== ===========================================
+route               2,837 s  ``rmsc``, peak 26.5 GB
+eco                 1,861 s  peak 28.1 GB
+finish              276 s
+kit_route           2,659 s  ``rmsc_eco``, peak 26.7 GB
+kit_finish          172 s
+kit_route           2,615 s  ``rmsc_eco2``, peak 26.4 GB
+kit_finish          176 s
+kit_route           2,400 s  ``rmsc_spare``, peak 26.6 GB
+kit_finish          146 s
+metal_route         265 s    ``rmsc_metal``, held route, peak 5.2 GB
+kit_finish          153 s
+=================== ======== ===========================================

@@ -241,12 +241,12 @@ functional ECO changes a copy only.
   the box where the fresh check of the spliced database found 22, 4 naming
   a routed net (`scripts/held_session_check.py`, run clean_c12); which of
   its rules passes over special wiring was not traced.
-- The five levels have not been built and judged by one `make signoff`
-  from an empty build folder: in run clean_c11 (one session) `make spare`
-  built the first four levels from an empty folder in 3 hours 25 minutes,
-  `make metal` the fifth in 7 minutes, and one `make signoff` judged all
-  five on that folder in 3 hours 5 minutes (runs/clean_c11.rst). A single command would take
-  longer, since each route waits for the sign-off runs beside it.
+- One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in
+  a clean clone (run clean_c12, from 07:13 UTC) built all five levels and
+  had SIGNOFF PASS at each, with runs/signoff.csv unchanged, 5 hours 25
+  minutes in; its last own scripts (the spare level's power stages, the
+  metal level's checks) were still running when this was written, so its
+  exit and whole time are not recorded yet (runs/clean_c12.rst).
 - The functional ECO's route rewired 106 nets for the 7 whose pins changed,
   and its worst SS setup read 1.6 ps lower than in the editing session
   (+14.7 against +16.3 ps); the net behind that was not traced.
