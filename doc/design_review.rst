@@ -372,9 +372,9 @@ and S3 in part; S4 has no run, since the fix uses no spare flop.
        minutes), the metal level in 7 minutes (its held route 278 s), and
        judged all five in one ``make signoff`` on that folder
        (runs/clean_c11.rst). A single ``make signoff`` from an empty
-       folder (run clean_c12) had built all five levels and judged each
-       SIGNOFF PASS 5 hours 25 minutes in, the routes waiting for the
-       sign-off runs beside them; its exit was not yet recorded
+       folder (run clean_c12) built all five levels, judged each SIGNOFF
+       PASS and ran every own script in 6 hours 20 minutes, exit 0, the
+       routes waiting for the sign-off runs beside them
        (runs/clean_c12.rst).
    * - S4
      - low

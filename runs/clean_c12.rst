@@ -98,9 +98,19 @@ rmsc_metal  SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, f
 With ``--record`` each run wrote its row of runs/signoff.csv, and the
 clone's file equals the committed one (``git status`` clean), so every
 figure of the five levels came out as in run clean_c11. build/signoff/failed
-was empty at that time; the spare level's power stages and the metal
-level's own scripts were still running, so the make's exit is not recorded
-here.
+was empty at that time. The make then ran the spare level's power stages
+and the metal level's own scripts and ended at 13:33:23 UTC with exit 0
+and build/signoff/failed empty: 6 hours 20 minutes for the whole command.
+The power stages of all five levels ran (workload / CNN-off run at SS, mW:
+``rmsc`` 60.362 / 50.686, ``rmsc_eco`` 60.897 / 51.042, ``rmsc_eco2``
+60.897 / 50.858, ``rmsc_spare`` and ``rmsc_metal`` 60.907 / 50.867; worst
+``VDD`` drop 8.66 to 8.69 mV), equal to the figures of the README. So one
+session of eight hours holds the whole command, but not within its first
+six working hours when it starts late; it resumes from its content stamps
+if stopped.
+
+CI (``.ci/run`` with an empty ``HOME``) passed in a clean clone at commit
+2a17159 from 12:47:53 to 12:58:32 UTC (639 s).
 
 Stage times (with ``/usr/bin/time``; a route's time includes its wait for
 the sign-off run beside it, which holds the route lock shared):

@@ -242,11 +242,10 @@ functional ECO changes a copy only.
   a routed net (`scripts/held_session_check.py`, run clean_c12); which of
   its rules passes over special wiring was not traced.
 - One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in
-  a clean clone (run clean_c12, from 07:13 UTC) built all five levels and
-  had SIGNOFF PASS at each, with runs/signoff.csv unchanged, 5 hours 25
-  minutes in; its last own scripts (the spare level's power stages, the
-  metal level's checks) were still running when this was written, so its
-  exit and whole time are not recorded yet (runs/clean_c12.rst).
+  a clean clone (run clean_c12) built and judged all five levels in 6 hours
+  20 minutes, exit 0, no miss listed, runs/signoff.csv unchanged; it fits
+  one eight-hour session but not the six working hours once a session's
+  first hour is spent elsewhere (runs/clean_c12.rst).
 - The functional ECO's route rewired 106 nets for the 7 whose pins changed,
   and its worst SS setup read 1.6 ps lower than in the editing session
   (+14.7 against +16.3 ps); the net behind that was not traced.
