@@ -103,7 +103,7 @@ signoff-early: place
 # The test that CI runs: the bench with mutants and coverage, the kit update's
 # files with their banned-cell check and the ECO configuration's lock; the
 # patched benches and locks of the functional ECO, the spare cells and the
-# metal-only fix, with the reset simulations of the patched RTL; the flow
+# two metal-only fixes, with the reset simulations of the patched RTL; the flow
 # through placement, the early sign-off of the placed database and the
 # floorplan check. The three groups run side by side (make -j 3 test).
 SIGNOFF_OUT = build/signoff
@@ -129,6 +129,9 @@ test-ecos: kit-update
 	$(MAKE) metal-src
 	signoff run signoff/$(BLOCK)_metal.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/metal_function
 	$(MAKE) reset-sim-metal
+	$(MAKE) metal2-src
+	signoff run signoff/$(BLOCK)_metal2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/metal2_function
+	$(MAKE) reset-sim-metal2
 
 test-layout: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS_DIR)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/early
@@ -142,15 +145,16 @@ test-layout: place
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# Five levels are judged: the frozen database (rmsc), the kit-update ECO on
+# Six levels are judged: the frozen database (rmsc), the kit-update ECO on
 # it (rmsc_eco), the functional ECO on that (rmsc_eco2), the spare cells on
-# that (rmsc_spare, the tape-out database) and the metal-only fix on the
-# tape-out database (rmsc_metal). Each level is judged beside the next
+# that (rmsc_spare, the tape-out database), the metal-only fix on the
+# tape-out database (rmsc_metal) and the second metal-only fix on that
+# (rmsc_metal2). Each level is judged beside the next
 # level's stages, by two jobs of this make, and its sign-off takes fewer
 # jobs then. Every check runs even when an earlier one fails; make fails at
 # the end if any did, and build/signoff/failed lists them.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
-SIGNOFF_LEVELS = judge-rmsc judge-eco judge-eco2 judge-spare judge-metal
+SIGNOFF_LEVELS = judge-rmsc judge-eco judge-eco2 judge-spare judge-metal judge-metal2
 
 .PHONY: $(SIGNOFF_LEVELS)
 
@@ -188,6 +192,10 @@ judge-spare: spare
 judge-metal: metal
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call judge,$(BLOCK)_metal,check-fingerprint-metal check-metal check-masks metal-timing reset-sim-metal scan-sim-metal clock-report-metal views-metal power-metal)
+
+judge-metal2: metal2
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call judge,$(BLOCK)_metal2,check-fingerprint-metal2 check-metal2 check-masks-metal2 metal2-timing reset-sim-metal2 scan-sim-metal2 clock-report-metal2 views-metal2 power-metal2)
 
 # KIT UPDATE
 # The update is written from the installed kit at build time: M1 to M4
@@ -498,7 +506,7 @@ metal: spare metal-synth
 metal-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
-	$(call run_stage,metal_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_edit.tcl,$(RESULTS_DIR)/5_metal_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal_edit.tcl)
+	$(call run_stage,metal_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_procs.tcl eco/metal_edit.tcl,$(RESULTS_DIR)/5_metal_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal_edit.tcl)
 	$(call run_stage,metal_route,$(RESULTS_DIR)/5_metal_edit.odb eco/held_route.py eco/held_check.tcl,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal_route $(HELD_ROUTE))
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 
@@ -544,6 +552,84 @@ views-metal: metal
 
 power-metal: metal
 	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(METAL_DIR) BENCH_SOURCE=$(METAL_SRC) CNN_OFF_SOURCE=$(METAL_SRC) CNN_OFF_ACCEPT=
+
+# SECOND METAL-ONLY FIX (rmsc_metal2), SOURCES
+# The configuration transfer's fix: COMMIT reads busy while a STATUS clear
+# waits, and the pixel side takes the held configuration only from a
+# transfer that carries a COMMIT or is the automatic one. Its patches follow
+# those of rmsc_eco2 and rmsc_metal on a copy of rtl/ and tb/ in
+# build/rmsc_metal2/src, whose bench, mutants and coverage run through
+# eco/rmsc_metal2.json.
+METAL2_DIR ?= build/$(BLOCK)_metal2
+METAL2_SRC = $(METAL2_DIR)/src
+METAL2_PATCHES = $(sort $(wildcard eco/$(BLOCK)_metal2_*.patch))
+
+.PHONY: metal2-src metal2-synth
+
+metal2-src:
+	@mkdir -p $(METAL2_DIR)
+	$(call patched_copy,$(METAL2_SRC),$(ECO2_PATCHES) $(METAL_PATCHES) $(METAL2_PATCHES))
+
+metal2-synth: metal2-src
+	$(MAKE) --no-print-directory synth RESULTS_DIR=$(METAL2_DIR)/synth RTL_FILES="$(addprefix $(METAL2_SRC)/,$(RTL_FILES))"
+
+# SECOND METAL-ONLY FIX (rmsc_metal2), LAYOUT
+# The fix wires spare cells near the configuration registers on the
+# signed-off rmsc_metal database, which is only read, and joins a spare
+# flop to the hold register's gated clock. As for rmsc_metal, no cell is
+# added, removed, moved or swapped: the held route draws the edited nets
+# alone, checks each round afresh, and the finish stage writes the views.
+.PHONY: metal2 metal2-stages metal2-timing check-metal2 check-masks-metal2 check-fingerprint-metal2 signoff-metal2 reset-sim-metal2 scan-sim-metal2 clock-report-metal2 views-metal2 power-metal2
+
+metal2: metal metal2-synth
+	@mkdir -p $(METAL2_DIR)
+	flock $(METAL2_DIR)/.lock $(MAKE) --no-print-directory metal2-stages RESULTS_DIR=$(METAL2_DIR) START_DIR=$(METAL_DIR)
+
+metal2-stages:
+	@mkdir -p $(RESULTS_DIR)/reports
+	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
+	$(call run_stage,metal2_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_procs.tcl eco/metal2_edit.tcl,$(RESULTS_DIR)/5_metal2_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal2_edit.tcl)
+	$(call run_stage,metal2_route,$(RESULTS_DIR)/5_metal2_edit.odb eco/held_route.py eco/held_check.tcl,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal2_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal2_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal2_route $(HELD_ROUTE))
+	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
+
+metal2-timing: metal2
+	$(call level_timing,$(METAL_DIR),$(METAL2_DIR),metal2_timing.txt)
+
+# Spares used and left, and the tie rules for those left.
+check-metal2: metal2
+	$(OPENROAD) -python -exit scripts/check_spares.py --db $(METAL2_DIR)/6_final.odb --map $(SPARE_DIR)/spare_map.tsv \
+	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt --used
+
+# The masks that the second fix needs, against the first fix's GDS.
+check-masks-metal2: metal2
+	$(PYTHON_EXE) scripts/mask_diff.py --start $(METAL_DIR)/6_final.gds --eco $(METAL2_DIR)/6_final.gds --top $(BLOCK) \
+	  --held $(METAL_HELD_LAYERS) | tee $(METAL2_DIR)/masks.txt
+
+check-fingerprint-metal2: metal2
+	$(OPENROAD) -python -exit scripts/base_fingerprint.py --db $(METAL2_DIR)/6_final.odb --check $(FINGERPRINT)
+
+signoff-metal2: metal2
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_LOCK) signoff run signoff/$(BLOCK)_metal2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)_metal2 \
+	  | tee $(SIGNOFF_OUT)/$(BLOCK)_metal2.log; echo $$? > $(SIGNOFF_OUT)/$(BLOCK)_metal2.status
+	@exit $$(cat $(SIGNOFF_OUT)/$(BLOCK)_metal2.status)
+
+reset-sim-metal2: metal2-src
+	RESET_SIM_DIR=$(METAL2_DIR)/reset_sim RTL_FILES="$(shell jq -r '.files | join(" ")' eco/$(BLOCK)_metal2.json)" scripts/reset_sim.sh
+
+scan-sim-metal2: metal2
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(METAL2_DIR)/6_final.v --chains $(METAL2_DIR)/scan_chains.txt --work $(METAL2_DIR)/scan_shift
+
+clock-report-metal2: metal2
+	THREADS=$(THREADS) scripts/clock_report.sh $(METAL2_DIR)/6_final.odb $(METAL2_DIR)/6_final.spef $(METAL2_DIR)/clock_report
+
+views-metal2: metal2
+	$(MAKE) --no-print-directory views-stages RESULTS_DIR=$(METAL2_DIR)
+	cp $(SPARE_DIR)/spare_map.tsv $(METAL2_DIR)/views/$(BLOCK)_spare_map.tsv
+	cat $(METAL_DIR)/metal_changes.txt $(METAL2_DIR)/metal_changes.txt > $(METAL2_DIR)/views/$(BLOCK)_metal_changes.txt
+
+power-metal2: metal2
+	$(MAKE) --no-print-directory power-stages RESULTS_DIR=$(METAL2_DIR) BENCH_SOURCE=$(METAL2_SRC) CNN_OFF_SOURCE=$(METAL2_SRC) CNN_OFF_ACCEPT=
 
 # POWER ON THE BENCH'S ACTIVITY
 # The bench runs on a level's final netlist (scripts/activity_sim.py), and

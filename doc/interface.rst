@@ -11,8 +11,12 @@ it only in which pixels read the weight memory, with the effects given in
 Weight reads in rmsc_eco2. The spare-cell level ``rmsc_spare`` has the
 function of ``rmsc_eco2``. The metal-only fix ``rmsc_metal`` differs from
 ``rmsc_eco2`` only in when a memory read's response leaves, as given in
-Memory accesses, Memory handshake timing and Resets. Everything else holds
-for every level.
+Memory accesses, Memory handshake timing and Resets. The second metal-only
+fix ``rmsc_metal2`` has the same memory timing, and every statement on memory
+accesses that names ``rmsc_metal`` holds for it too. It differs from
+``rmsc_metal`` only in what the transfer of a STATUS clear does and in when
+COMMIT reads busy, as given in Configuration transfer, Resets and Known
+limitations. Everything else holds for every level.
 
 Ports
 -----
@@ -71,8 +75,11 @@ W and H. ``pix_out_sof`` marks pixel (0, 0) and ``pix_out_eol`` marks the last
 pixel of each line. Output pixel (r, c), for c up to ``W - 4``, leaves exactly
 13 cycles after input pixel (r + 3, c + 3) entered, and the last three pixels
 of a line leave 14, 15 and 16 cycles after the ``eol`` of input line r + 3
-entered. For the last three output lines the block supplies the missing input
-lines itself, one pixel a cycle from the cycle after the last ``eol``. While
+entered. A pixel enters on the edge that samples it at the input and leaves
+on the edge on which the next stage samples it, so the 13 cycles are the 13
+registers that it passes from port to port. For the last three output lines
+the block supplies the missing input lines itself, one pixel a cycle from the
+cycle after the last ``eol``. While
 ``pix_out_valid`` is 0, ``pix_out_sof`` and ``pix_out_eol`` are 0 and
 ``pix_out_data`` carries no pixel.
 
@@ -84,10 +91,10 @@ configuration (see Configuration transfer). At that ``sof`` the pending
 configuration becomes active, and it stays so for the whole frame including
 its drain and the last three outputs of its last line, even when the next
 frame has already started. A frame whose ``sof`` arrives while no valid
-configuration is held is discarded: none of its pixels produce output, and
-no error is flagged. A ``sof`` pixel that is itself in error (a ``sof`` with
-``eol``) still makes the pending configuration active before its frame is
-abandoned.
+configuration is held is discarded. A discarded frame lasts up to the next
+``sof``, and none of its pixels produces output or flags an error. A ``sof``
+pixel that is itself in error (a ``sof`` with ``eol``) still makes the
+pending configuration active before its frame is abandoned.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -114,9 +121,9 @@ its drain ends 3 W cycles after that ``eol``. A pixel without ``sof`` during
 the drain is therefore a stray pixel, and the drain goes on. A ``sof`` in
 cycle T + 3 W or earlier, T being the cycle of that ``eol``, is an early
 ``sof``; from T + 3 W + 1 on it starts a frame normally, and the last three
-outputs of line H - 1 are still formed. Values of W outside 64 to 4096 or
-not a multiple of 4 are checked against the stream, but the output is then
-undefined.
+outputs of line H - 1 are still formed. Values of W or H outside their
+ranges (Lowan-RMSC specification, Frame geometry) are checked against the
+stream, but the output is then undefined.
 
 Register ring
 -------------
@@ -217,10 +224,12 @@ written.
 Memory accesses
 ~~~~~~~~~~~~~~~
 
-Memory writes are posted. The ring side keeps the staged word, the address and
-a pending flag until the pixel domain reports the macro written; while
-pending, every further memory access (a lane write included) is answered
-retry, and register accesses are served. MEMORY bit 0 falls only once the
+Memory writes are posted. A write to a lane other than the last, when
+taken, is answered OK and leaves MEMORY at 0. For a write to the last lane
+the ring side keeps the staged word, the address and a pending flag until
+the pixel domain reports the macro written; while pending, every further
+memory access (a lane write included) is answered retry, and register
+accesses are served. MEMORY bit 0 falls only once the
 handshake has ended, and the next memory access is then taken. A read's
 response can leave before its handshake has ended, so for up to two ring
 cycles after a read response (MEMORY bit 1 already 0) a memory access can
@@ -333,6 +342,8 @@ the previous access has ended.
      - for the slot sampled on the edge that drives the response, edge N + 8
        when the slot sampled on edge N + 7 is empty
 
+These are upper bounds. The events keep their order and may come earlier.
+
 In ``rmsc_metal`` the read response waits for the synchronised acknowledge
 itself, not for the request register that follows it. The pixel side drops
 the acknowledge at most 3 ns after the request falls on edge N + 5, and the
@@ -364,25 +375,70 @@ while COMMIT still reads busy may start its frame on either the old or the
 new copy, and a ``sof`` after COMMIT reads not busy starts it on the new
 one. COMMIT reads busy from the slot after the write.
 
-Every transfer carries the committed copy as it stood when the transfer
-started. A commit during a transfer is sent after it, and several commits
-during one transfer are sent as one, so the last of them stays. A write to
-STATUS with bits set sends a transfer that clears those bits, and carries the
-committed copy as well. A write of 0 to STATUS sends no transfer. COMMIT
-also reads busy during such a transfer and during the automatic transfer
-after a reset.
+A transfer carries the committed copy as it stood when the transfer started.
+A commit during a transfer is sent after it, and several commits during one
+transfer are sent as one, so the last of them stays. A write to STATUS with
+bits set sends a transfer that clears those bits, and a write of 0 to STATUS
+sends none. In ``rmsc_metal2`` the pixel side takes the configuration only
+from a transfer that carries a COMMIT or is the automatic transfer below, so
+a transfer of STATUS clears alone clears those bits and changes nothing else.
+COMMIT then reads busy from the slot after a STATUS write with bits set, as
+after a COMMIT write, and also while the automatic transfer below waits
+behind another transfer. In the levels up to ``rmsc_metal`` a transfer of
+STATUS clears alone also loads the committed copy into the pending copy and
+makes it valid, and COMMIT reads busy for it only while the transfer is under
+way, not while it waits to start. COMMIT also reads busy during the automatic
+transfer after a reset. It can read not busy while the pixel domain is in
+reset and until the ring side sees it leave reset, although no configuration
+is held then.
 
-STATUS is set in the pixel domain and cleared there by a transfer, so a
-new error reads in STATUS up to three ring cycles later, and a cleared bit
-reads 0 once COMMIT reads not busy after the STATUS write. The clear takes
-effect when the transfer arrives, so it also clears an error that came after
-the write. An error in the very cycle of the clear leaves its bit set.
+Edge N here is the ring edge on which the client samples a COMMIT write, or
+in ``rmsc_metal2`` a STATUS write with bits set, while no transfer is under
+way. COMMIT then reads busy for at most six ring cycles. The write is
+registered on edge N + 1 and the request rises on edge N + 2. With the
+crossing times of Memory handshake timing, the pixel side takes the transfer
+and raises the acknowledge before edge N + 3, and the ring side sees it and
+drops the request on edge N + 5. The acknowledge falls before edge N + 6 and
+reads low on the ring side from edge N + 7, so COMMIT reads not busy from the
+slot sampled on that edge. A transfer that waits behind another raises its
+request on edge N + 8, so each queued transfer adds six ring cycles.
+
+STATUS is set in the pixel domain and cleared there by a transfer, so a new
+error reads in STATUS up to three ring cycles later. In ``rmsc_metal2`` a
+cleared bit reads 0 in every slot from the first in which COMMIT reads not
+busy after the STATUS write. In the levels up to ``rmsc_metal`` COMMIT can
+read not busy in the slot after the write, or in the slot in which an earlier
+transfer ends, before the bits have been cleared. The clear takes effect when
+the transfer arrives, so it also clears an error that came after the write.
+An error in the very cycle of the clear leaves its bit set.
 
 After its reset the pixel domain holds no valid configuration. The ring side
 sees this and sends the committed copy again by itself (the defaults after a
-ring reset). The pixel domain holds a valid configuration from the end of
-that transfer, about 15 ``pix_clk`` cycles after its reset window when the
-pixel domain is reset alone, and about 20 when both are released together.
+ring reset). The pixel domain holds a valid configuration from the edge on
+which it takes that transfer, and a ``sof`` sampled before that edge is
+discarded. Counted from the pixel domain's first accepted edge (see Resets),
+that edge comes at most 15 ``pix_clk`` cycles later when the pixel domain is
+reset alone, and at most 19 when both domains are released together. Both
+bounds use the crossing times of Memory handshake timing.
+
+- Pixel-domain reset alone. The ring side sees the pixel domain leave reset
+  and raises its request at most three ring cycles (12 ns) after the first
+  accepted edge, and the pixel side takes the transfer at most 3 ns later.
+- Both released together. The ring side raises its request on its own first
+  accepted edge, at most five ring cycles (20 ns) after the release. The
+  pixel domain's first accepted edge comes more than 4 ns after the release,
+  so the request rises less than 16 ns after it, and the pixel side takes the
+  transfer at most 3 ns later.
+
+In ``rmsc_metal2`` a STATUS clear that the client samples during a
+pixel-domain reset alone, or up to one ring cycle after the first accepted
+edge, can start its transfer before the ring side has seen the pixel domain
+leave reset. That transfer brings no configuration, and the automatic
+transfer follows it six ring cycles (24 ns) later, while COMMIT reads busy
+throughout. The clear's request rises
+at most 8 ns after the first accepted edge, on the ring edge on which the
+synchronised ready flag rises, so the bound for a pixel-domain reset alone is
+then 35 cycles (8 + 24 + 3 ns).
 
 Resets
 ------
@@ -390,14 +446,18 @@ Resets
 Each domain has its own reset. Counted in edges of the domain's own clock:
 
 - From the third edge after the reset port falls, the domain's logic is in
-  reset and its valid outputs are 0.
+  reset and its valid outputs are 0. Outputs driven on the first and second
+  edge after the fall are those of normal operation.
 - The logic leaves reset on the fifth edge after the port rises. Inputs on
   that edge are the first that are accepted.
 - The source must send nothing from the fall of the port until the fourth
   edge after it rises. Inputs sent before the third edge after the fall may
   be taken. Their effects are discarded, except that a ring lane write
   sampled on the first or second edge stays in the staging register, and a
-  last-lane write sampled on the first edge can still reach its macros.
+  last-lane write sampled on the first edge can still reach its macros. A
+  ring slot sampled on the first edge is answered or forwarded as usual,
+  although a memory read taken then gets no response, and one sampled on the
+  second edge is lost.
 
 A pixel-domain reset alone empties the pipeline, the active and pending
 configuration, STATUS and the framing state. Pending memory accesses are
@@ -410,14 +470,18 @@ during its reset are lost, those for other clients included. A memory write
 that was answered OK but not yet written may be lost, and a memory read that
 was taken gets no response. The pixel domain keeps its active
 configuration, its pending copy and STATUS, except that a configuration
-transfer that the reset cuts short may or may not reach the pending copy. The next transfer, from a COMMIT
-or a STATUS write, carries the committed copy, so it brings the defaults to
-the pixel domain unless the registers have been written and committed since
-the reset.
+transfer that the reset cuts short may or may not reach the pending copy.
+In ``rmsc_metal2`` the pixel domain then keeps its configuration until the
+next COMMIT, which brings the defaults unless the registers are written
+first, or until the automatic transfer after a pixel-domain reset. A STATUS
+clear only clears its bits. In the levels up to ``rmsc_metal`` the next
+transfer, from a COMMIT or a STATUS write, loads the committed copy into the
+pending copy, so it brings the defaults to the pixel domain unless the
+registers have been written and committed since the reset.
 
 A memory access that the client has taken but that has not yet reached its
 macros is said to wait. Each reset alone acts on a waiting access as follows,
-in release 1.0, ``rmsc_eco2`` and ``rmsc_metal``.
+in every level.
 
 - Pixel-domain reset. No grant is given from the third edge after
   ``pix_rst_n`` falls until the sixth edge after it rises, and the pixel
@@ -559,13 +623,18 @@ Known limitations
 A reading of the RTL against this document found the following behaviour.
 It is documented as the RTL has it. Release 1.0 keeps every item,
 ``rmsc_eco2`` removes only the one on weight reads with ``cnn_enable`` at 0,
-and ``rmsc_metal`` removes that one and the one on a read response that
-leaves before its handshake has ended.
+``rmsc_metal`` removes that one and the one on a read response that leaves
+before its handshake has ended, and ``rmsc_metal2`` also removes the two on
+STATUS clears.
 
 - After a ring-only reset the committed copy holds the defaults while the
   pixel domain keeps its configuration, so the next STATUS clear moves the
   next frame to the defaults (W = 64, H = 16) unless software writes and
-  commits again.
+  commits again. In ``rmsc_metal2`` a STATUS clear changes no configuration
+  (see Configuration transfer).
+- COMMIT does not read busy while a STATUS clear waits for its transfer, so
+  it can read not busy before the bits have been cleared. In ``rmsc_metal2``
+  it reads busy from the slot after the STATUS write.
 - A ``sof`` that arrives with ``eol`` (a short-line error) still activates
   the pending configuration.
 - A memory read's response waits for an empty incoming slot. On a ring that
@@ -578,9 +647,12 @@ leaves before its handshake has ended.
 - The stated weight-access wait of (H+3)W+3 cycles is looser than the RTL's
   read stretch of H x W cycles. The testbench checks the stated bound. In
   ``rmsc_eco2`` this applies to CNN-on frames.
-- Slots sampled on the first one or two edges after ``ring_rst_n`` falls can
-  still change the staging registers or write a macro, while their response
-  is lost in the reset.
+- The ring logic still acts on the slots sampled on the first two edges
+  after ``ring_rst_n`` falls. One sampled on the first edge is answered or
+  forwarded as usual, except that a memory read taken then gets no response,
+  and a last-lane write in it can still write its macros. One sampled on the
+  second edge is lost, although a lane write in it still changes the staging
+  register.
 - The staging registers have no reset, so a last-lane write without its
   earlier lanes after power-up writes undefined data.
 - The bits of the seven-bit return synchroniser are independent. When a

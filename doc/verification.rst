@@ -738,3 +738,88 @@ Not run or not covered:
 - A read that waits behind a CNN-on frame when a reset comes, pixel resets
   entering more than 22 pixel edges after the macro read, and ring resets
   with foreign traffic on the ring.
+
+Second metal-only fix rmsc_metal2
+---------------------------------
+
+In ``rmsc_metal2`` COMMIT reads busy while a COMMIT, a STATUS clear or the
+automatic transfer waits to start, and a transfer of STATUS clears alone
+changes no configuration (Lowan-RMSC interface, Configuration transfer and
+Resets). The bench is a fourth patch (``eco/rmsc_metal2_bench.patch``),
+which ``make metal2-src`` applies after the ``rmsc_eco2`` and ``rmsc_metal``
+patches to build/rmsc_metal2/src. It adds the case ``wide`` (two 128 x 20
+frames with SELECT 0x12, the first with ENABLE 3 and the second with ENABLE
+1), written by ``model/gen_cases.py`` like the others, and two runs, which
+follow the ``metal_*`` runs in the last entry of ``eco/rmsc_metal2.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - ``metal2_status_clear``
+     - Six trials each set STATUS bit 3 with a stray pixel and plan a STATUS
+       write of 0xF on ring edge N. COMMIT and STATUS reads fill the 24
+       slots after it, in turn, COMMIT twice for each STATUS, or COMMIT in
+       the first seven slots. In three trials a COMMIT is sampled one to
+       three slots before the write, so the clear waits behind a transfer.
+       COMMIT must read busy in slot N + 1 and never again once it has read
+       not busy, and it must read not busy from N + 7 with the write alone
+       or 13 slots after a COMMIT ahead of it. STATUS must read 0 in every
+       slot after the first not-busy COMMIT read. The run then commits the
+       ``wide`` case and resets the pixel domain alone five times for 60
+       pixel cycles, with the STATUS write sampled ten and three ring
+       cycles before the release, on the first ring edge after it, and on
+       the first and second ring edges after the first accepted pixel edge.
+       COMMIT is read in the 32 slots after the write and must stay busy
+       until the configuration is held. Once the first not-busy answer is
+       back, frame 0 of ``wide`` is sent, every pixel is checked against
+       the model, and STATUS must read 0 after it.
+   * - ``metal2_ring_reset_clear``
+     - The registers are written to WIDTH 128, HEIGHT 20, SELECT 0x12 and
+       ENABLE 3 and committed, and a ``wide`` frame is checked. Three ring
+       resets alone follow, each after a stray pixel has set STATUS bit 3:
+       one when idle, one in mid-frame with the STATUS write on the first
+       accepted edge, and one with a committed ENABLE 1 copy still pending.
+       From the fifth ring edge after the rise STATUS must read 0x8 and the
+       ring registers their defaults. Each STATUS clear is judged as in
+       ``metal2_status_clear``, the frame in flight must stay correct, and
+       the next frame after the minimum blanking must be formed on the
+       configuration held before the reset, every pixel equal to the model,
+       with STATUS 0 after it.
+
+Results
+~~~~~~~
+
+The bench was built with Verilator as in Running the bench, on the triply
+patched copy and on two others: the ``rmsc_metal`` copy with the new bench
+patch, and the triply patched copy with ``automatic_transfer`` taken out of
+the COMMIT read by hand. All 12 entries of ``eco/rmsc_metal2.json`` pass on
+the triply patched copy (6.3 s of simulation), and all 12 of
+``eco/rmsc_metal.json`` pass on the ``rmsc_metal`` copy with the new bench
+patch (6.5 s), so the patch changes nothing that the earlier runs use.
+
+On the ``rmsc_metal`` copy both new runs fail (the last entry: 37 errors, 20
+in ``metal2_status_clear`` and 17 in ``metal2_ring_reset_clear``)::
+
+    status clear trial 0: COMMIT reads not busy on ring edge 29, the slot after the STATUS write
+    STATUS clear after the idle ring reset: COMMIT reads not busy on ring edge 1953, the slot after the STATUS write
+    after the idle ring reset: 0 of 2560 pixels of case frame 0 left the block
+
+The second frame was checked against W 64, so line 0 gave a long-line error
+and no pixel left. On the copy without the waiting automatic transfer in the
+COMMIT read, the pixel-reset trials fail where the clear's transfer starts
+before the ring side sees the pixel domain ready (positions 0 to 2)::
+
+    STATUS clear around a pixel reset, position 1: COMMIT reads busy on ring edge 17370, after it read not busy on edge 17369 (5 such reads)
+
+COMMIT read not busy for one slot between the clear's transfer and the
+automatic one. The frame check alone did not catch this, since the
+automatic transfer arrived before the ``sof``. With the fix COMMIT read busy
+without a break, up to N + 20, N + 13 and N + 12 at positions 0 to 2, up to
+N + 6 where the clear travels alone and up to N + 11 where it waits behind
+the automatic transfer.
+
+Regenerating every case with ``model/gen_cases.py`` in a patched copy
+rewrote ``wide`` and the six earlier cases byte for byte.

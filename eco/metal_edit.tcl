@@ -1,4 +1,5 @@
 source flow/common.tcl
+source eco/metal_procs.tcl
 
 set ::clock_tree_built 1
 read_db $::env(START_DB)
@@ -9,14 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 # START STATE
 # The base layers must come out as they went in: every instance with its
 # master, place and orientation, the fill included.
-proc base_state {} {
-  set state {}
-  foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    lappend state [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-  }
-  return [lsort -index 0 $state]
-}
 set start_state [base_state]
 
 # REGISTERS OF THE FIX
@@ -26,81 +19,9 @@ set start_state [base_state]
 # takes mem_req | mem_ack_ring (or its inverse) in its place. The other
 # readers of mem_req keep it: the synchroniser, the read lane's clock gate,
 # the request's own next state and the scan chain.
-proc register_output {pattern} {
-  set matches {}
-  foreach inst [$::block getInsts] {
-    if {[string match $pattern [$inst getName]]} { lappend matches $inst }
-  }
-  if {[llength $matches] != 1} { error "metal: [llength $matches] registers match $pattern" }
-  set inst [lindex $matches 0]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [list [$iterm getNet] [expr {[[$iterm getMTerm] getName] eq "QN"}]]
-    }
-  }
-  error "metal: [$inst getName] drives no net"
-}
 lassign [register_output {u_ring_client.mem_req$*}] request_net request_inverted
 lassign [register_output {u_ring_client.u_ack_sync.sync_out$*}] ack_net ack_inverted
 puts "metal: mem_req on [$request_net getName] (inverted $request_inverted), mem_ack_ring on [$ack_net getName] (inverted $ack_inverted)"
-
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
-proc loads_of {net inverted} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      set next [output_net $inst]
-      if {$next ne "NULL"} {
-        lappend loads {*}[loads_of $next [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]]
-      }
-    } else {
-      lappend loads [list $iterm $net $inverted]
-    }
-  }
-  return $loads
-}
-
-# Registers and clock gates that a load reaches through logic alone.
-proc cone_ends {iterm} {
-  set ends [dict create]
-  set pending [list [$iterm getInst]]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set inst [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} {
-      dict set ends [$inst getName] 1
-      continue
-    }
-    set net [output_net $inst]
-    if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set next [$load getInst]
-      if {[dict exists $seen [$next getName]]} continue
-      dict set seen [$next getName] 1
-      lappend pending $next
-    }
-  }
-  return [dict keys $ends]
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
 
 # A load moves when all that it reaches is the response: the read's pending
 # flag and the outgoing slot's registers.
@@ -144,25 +65,6 @@ set load_net [lindex $moved 0 1]
 set gate_kind [expr {$load_inverted ? "and" : "or"}]
 set need_inverter [expr {$ack_inverted != $load_inverted}]
 
-proc tie_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} { return "" }
-    lappend nets $net
-  }
-  return $nets
-}
-proc is_free {inst} {
-  if {[tie_nets $inst] eq ""} { return 0 }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
-  }
-  return 1
-}
-
 set xs {}
 set ys {}
 foreach load $moved {
@@ -190,17 +92,6 @@ puts [format "metal: spare %s (%s) of cluster %s, %.1f um from the loads" [$gate
 
 # EDIT
 set edited [dict create]
-proc mark {net} { dict set ::edited [$net getName] 1 }
-proc take_spare {inst} {
-  foreach net [tie_nets $inst] { mark $net }
-  $inst setDoNotTouch 0
-}
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-  mark $net
-}
 
 take_spare $gate
 set ack_input $ack_net
