@@ -585,11 +585,17 @@ metal2: metal metal2-synth
 	@mkdir -p $(METAL2_DIR)
 	flock $(METAL2_DIR)/.lock $(MAKE) --no-print-directory metal2-stages RESULTS_DIR=$(METAL2_DIR) START_DIR=$(METAL_DIR)
 
+# The fix's nets span up to 50 um, and the router took ~commit_waiting's
+# net out of its window, where the session holds no wire (4.2 um beyond its
+# pins with windows of 5 um, 8.5 um with 8 um). Here the route is fenced
+# into its windows, which are 8 um wide.
+METAL2_HELD = HELD_MARGIN=8 HELD_FENCE=1
+
 metal2-stages:
 	@mkdir -p $(RESULTS_DIR)/reports
 	cp $(START_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chains.txt
 	$(call run_stage,metal2_edit,$(START_DIR)/6_final.odb $(SETUP) eco/metal_procs.tcl eco/metal2_edit.tcl,$(RESULTS_DIR)/5_metal2_edit.odb,$(METAL_ENV) $(RUN_OPENROAD) eco/metal2_edit.tcl)
-	$(call run_stage,metal2_route,$(RESULTS_DIR)/5_metal2_edit.odb eco/held_route.py eco/held_check.tcl,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal2_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal2_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal2_route $(HELD_ROUTE))
+	$(call run_stage,metal2_route,$(RESULTS_DIR)/5_metal2_edit.odb eco/held_route.py eco/held_check.tcl,$(RESULTS_DIR)/5_kit_route.odb,env HELD_START_DB=$(RESULTS_DIR)/5_metal2_edit.odb HELD_DEF=$(RESULTS_DIR)/5_metal2_edit.def HELD_NETS=$(RESULTS_DIR)/held_nets.txt HELD_OUT=$(RESULTS_DIR)/5_kit_route.odb HELD_LABEL=metal2_route $(METAL2_HELD) $(HELD_ROUTE))
 	$(call run_stage,kit_finish,$(RESULTS_DIR)/5_kit_route.odb $(RESULTS_DIR)/kit_fix_swaps.txt $(KIT_FILES) $(SETUP) flow/extract.tcl eco/kit_finish.tcl flow/stream.py flow/picture.py,$(RESULTS_DIR)/6_final.gds,$(METAL_ENV) $(RUN_OPENROAD) eco/kit_finish.tcl)
 
 metal2-timing: metal2

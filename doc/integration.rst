@@ -554,6 +554,24 @@ MEMORY reads 0 is never answered retry because of the memory channel.
 Software that polls a read's response waits at most two ring cycles
 longer and needs no retry after it.
 
+``rmsc_metal2`` makes the second fix in metal alone, on ``rmsc_metal``
+(not yet built to a database or signed off; doc/eco.rst, Second metal-only
+fix):
+COMMIT reads busy while a COMMIT, a STATUS clear or the automatic transfer
+waits to start, and a transfer of STATUS clears alone changes no
+configuration (Lowan-RMSC interface, Configuration transfer and Resets). The
+ports, outline, pins, clock-tree cells and base layers are those of
+``rmsc_metal``, and one spare flop joins the configuration hold register's
+gated clock (doc/eco.rst, Second metal-only fix). For the parent's software
+two things change. A STATUS clear followed by one COMMIT poll that reads not
+busy now always reads the cleared bits as 0, and after a ring-domain reset
+alone the pixel domain stays on its configuration until the next COMMIT,
+whatever STATUS writes come first, so software that clears STATUS after
+such a reset no longer has to write and commit the configuration again
+before the next frame. COMMIT now reads busy until every queued transfer
+has ended, so a poll after a COMMIT and a STATUS clear sent back to back can
+take up to six ring cycles longer than before.
+
 Open items
 ----------
 

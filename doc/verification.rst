@@ -823,3 +823,17 @@ the automatic transfer.
 
 Regenerating every case with ``model/gen_cases.py`` in a patched copy
 rewrote ``wide`` and the six earlier cases byte for byte.
+
+``signoff run signoff/rmsc_metal2.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/metal2_mutants``
+passes after ``make metal2-src``. The bench took 16 of 16 items, coverage
+reaches 813 of 813 lines and 301 of 302 branches (the ``test_mode`` bypass
+of the reset synchroniser, as before), and the mutant check catches 30 of 30
+over all modules (2 proved equivalent, 2 set aside) and 19 of 20 in control
+logic (1 proved equivalent, 1 set aside). The survivor is mutant 104 in
+``rmsc_window.sv`` line 262, which no run can catch (see Metal-only fix
+rmsc_metal, Coverage and mutants); its verdict depends on whether the
+command's analysis finishes, as in the earlier level. The draw hit two
+mutants of ``rmsc_config.sv`` (``~transfer_start`` stuck at 0 in the logic of
+``commit_waiting``, and ``cfg_ack`` inverted), both caught, and none of the
+changed lines.

@@ -227,6 +227,40 @@ for layer_name, x_min, y_min, x_max, y_max in keepouts:
         sys.exit("held route: keep-out on unknown layer %s" % layer_name)
     odb.dbObstruction_create(block, layer, int(x_min), int(y_min), int(x_max), int(y_max))
 
+top_level = block.getTech().findLayer(top_layer).getRoutingLevel()
+
+# FENCE
+# Outside the windows the session holds no wire or cell. A routed shape is
+# safe where it lies 1 um inside the union of the windows, whichever net's
+# window that is, and the splice below rejects any other. The band between
+# two successive window edges is covered by the same windows along its whole
+# height, so the area outside is a list of boxes, band by band. With
+# HELD_FENCE=1 each box is also a routing blockage on every layer of the
+# route, since the router otherwise sees free room there and takes long
+# nets out of their windows.
+inset = block.getDbUnitsPerMicron()
+inner = [(x0 + inset, y0 + inset, x1 - inset, y1 - inset) for x0, y0, x1, y1 in windows.values()]
+die = block.getDieArea()
+edges = sorted(set([die.yMin(), die.yMax()] + [y for window in inner for y in (window[1], window[3])
+                                               if die.yMin() < y < die.yMax()]))
+outside = []
+for y0, y1 in zip(edges, edges[1:]):
+    x = die.xMin()
+    for x0, x1 in sorted((x0, x1) for x0, b0, x1, b1 in inner if b0 <= y0 and b1 >= y1):
+        if x0 > x:
+            outside.append((x, y0, x0, y1))
+        x = max(x, x1)
+    if x < die.xMax():
+        outside.append((x, y0, die.xMax(), y1))
+if os.environ.get("HELD_FENCE") == "1":
+    bottom_level = block.getTech().findLayer("M2").getRoutingLevel()
+    fence_layers = [layer for layer in block.getTech().getLayers()
+                    if layer.getType() == "ROUTING" and bottom_level <= layer.getRoutingLevel() <= top_level]
+    for box in outside:
+        for layer in fence_layers:
+            odb.dbObstruction_create(block, layer, *box)
+    print("held route: fence of %d boxes on %d layers outside %d windows" % (len(outside), len(fence_layers), len(inner)))
+
 # ROUTE
 # The edited nets are local, so they are kept to the lower layers, and the
 # layers above are left as they were.
@@ -250,11 +284,10 @@ violations = int(tcl("detailed_route_num_drvs"))
 print("held route: round %d, %d routing violations" % (round_number, violations))
 if violations and last_round:
     sys.exit("held route: %d routing violations left after %d rounds (%s)" % (violations, rounds, drc_report))
+
+
 # A held signal net whose wiring lies within the route's layers may be
 # drawn again beside the edited nets; clock and supply nets never are.
-top_level = block.getTech().findLayer(top_layer).getRoutingLevel()
-
-
 def releasable(name):
     net = block.findNet(name) or block.findNet(name.replace("\\", ""))
     if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
@@ -397,15 +430,13 @@ def wire_shapes(wire):
 
 
 layer_use = {}
-inset = 1 * block.getDbUnitsPerMicron()
 for name in route_nets:
     shapes = wire_shapes(main_block.findNet(name).getWire())
-    window = windows[name]
     for shape in shapes:
         corners = shape[1:] if len(shape) == 5 else shape[1:] * 2
-        if (corners[0] < window[0] + inset or corners[1] < window[1] + inset
-                or corners[2] > window[2] - inset or corners[3] > window[3] - inset):
-            sys.exit("held route: net %s is routed at %s, outside its window %s" % (name, corners, window))
+        for box in outside:
+            if corners[0] < box[2] and corners[2] > box[0] and corners[1] < box[3] and corners[3] > box[1]:
+                sys.exit("held route: net %s is routed at %s, outside the windows" % (name, corners))
     if wire_shapes(block.findNet(name).getWire()) != shapes:
         sys.exit("held route: the copy of net %s differs from its route" % name)
     for shape in shapes:

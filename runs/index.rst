@@ -203,3 +203,8 @@ clean_c12.rst records the release runs that completed release 1.3, one
 traces on run clean_c11's databases: the net that sign-off found
 unchanged, the checker inside the held route's session, and a fifth held
 route of the spare level's tie nets.
+
+clean_c13.rst records the second metal-only fix ``rmsc_metal2``: its RTL
+and bench patches with their function-level sign-off, the rebuild of every
+earlier level on a new machine from an empty build folder, and the fix's
+edit and held route, which stopped in its third round.

@@ -1,0 +1,103 @@
+Second metal-only fix: function passes, held route stopped
+==========================================================
+
+Run clean_c13 adds the level ``rmsc_metal2``, a second fix in metal alone on
+``rmsc_metal``: COMMIT reads busy while a STATUS clear or the automatic
+transfer waits to start, and a transfer of STATUS clears alone no longer
+loads the pending configuration (doc/eco.rst, Second metal-only fix). The
+machine was new and the build cache empty. Every OpenROAD session ran at 8
+threads unless stated.
+
+Function
+--------
+
+Two faults showed on the ``rmsc_metal`` RTL with the new bench patch
+(doc/verification.rst, Second metal-only fix rmsc_metal2)::
+
+    status clear trial 0: COMMIT reads not busy on ring edge 29, the slot after the STATUS write
+    after the idle ring reset: 0 of 2560 pixels of case frame 0 left the block
+
+The first mend (the waiting clear in COMMIT's busy term, and
+``hold_take_config`` gating the pending copy) cleared both, and a probe of
+the bench then found COMMIT reading not busy for one slot between a STATUS
+clear's transfer, sent while the pixel domain was in reset, and the
+automatic transfer after it. The waiting automatic transfer joined the busy
+term, and a trial of ``metal2_status_clear`` now fails without it::
+
+    STATUS clear around a pixel reset, position 1: COMMIT reads busy on ring edge 17370, after it read not busy on edge 17369 (5 such reads)
+
+``signoff run signoff/rmsc_metal2.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/metal2_mutants``
+at the content of commit a112f73 (after ``make metal2-src``):
+
+==================== ====================================================
+check                result
+==================== ====================================================
+lock, design         PASS
+bench                PASS, 16 of 16 items
+coverage             PASS, lines 813 of 813, branches 301 of 302
+mutants              PASS, 30 of 30 (all), 19 of 20 (control; survivor 104)
+==================== ====================================================
+
+Rebuild from an empty folder
+----------------------------
+
+``make metal`` from an empty build folder (22:21 to 02:44 UTC, 4 hours 23
+minutes), beside Verilator builds of the bench copies with up to four
+threads:
+
+=================== ========== ========
+stage               time       peak
+=================== ========== ========
+route (``rmsc``)    3,181 s    26.4 GB
+eco (``rmsc``)      2,454 s    27.4 GB
+kit_route, eco      2,067 s    26.9 GB
+kit_route, eco2     1,938 s    26.7 GB
+kit_route, spare    1,944 s    27.3 GB
+metal_route         354 s      5.2 GB
+=================== ========== ========
+
+``make check-fingerprint`` on the rebuilt ``rmsc_spare``::
+
+    base_fingerprint: 532 groups of 197216 instances against signoff/rmsc_spare.fingerprint, 0 differences PASS
+
+The edit procedures moved to ``eco/metal_procs.tcl`` before the build, and
+the held route gained the fence and the union check below after it, so
+``metal_route`` ran once more to the end: four rounds and 10 routed nets
+as before, and a database equal to the first one (the finish stage's
+content stamp held).
+
+Edit and held route
+-------------------
+
+``metal2_edit`` took 10 spares from clusters c00, c01 and c10 and left 24
+nets to route, among them ``~commit_waiting`` (``_000029_``, 53 um wide)
+and the hold clock's leaf net, to which ``spare_c00_flop0`` was joined
+26.4 um from its nearest sink. The edit's search for its registers and
+gates, tried on this run's ``rmsc`` database before the spare level
+existed, found the same gates (``_059659_/A1`` for the read,
+``_108169_/B`` and ``_108254_/A2`` for the pending copy).
+
+The held route then stopped three times:
+
+1. Windows of 5 um: the router drew ``~commit_waiting`` 4.2 um beyond its
+   pins, within 1 um of its window's edge, and the splice stopped.
+2. Windows of 8 um: the same wire 8.5 um beyond its pins. A debug copy of
+   the route that listed every such shape found 87, on ``_000029_``,
+   ``_007034_`` and ``metal2_take_config``, along M2 up to y = 23 um.
+   Those shapes lay inside other nets' windows, which the session holds, so
+   the splice's check now takes the union of the windows, and
+   ``HELD_FENCE=1`` blocks M2 to M4 outside that union.
+3. With both: rounds 1 and 2 ended clean in their sessions, and their fresh
+   checks found 9 and then 4 corner-spacing markers naming routed nets
+   (10 neighbours released, 3 keep-outs). Round 3 ended with 2 violations
+   (metal spacing and end-of-line keep-out on M2) between the released
+   ``_003316_`` and the keep-out placed round its round-2 marker against
+   the held ``net8351``, and no held net to release::
+
+       held route: round 3, 2 routing violations
+       held route: 2 violations, and no held signal net to release (build/rmsc_metal2/reports/metal2_route_drc.rpt)
+
+Not run: the level's finish, sign-off, own scripts, power stage and release
+runs, and ``make signoff`` of the six levels. The two mends that the trace
+suggests are listed in doc/eco.rst.

@@ -24,11 +24,14 @@ The picture shows the finished block: the eight line-buffer macros in one row
 along the north edge in four facing pairs, the phase-detect macro on the south
 edge, the two weight macros in the east corners, and the logic between them.
 
-Two levels follow release 1.1 (doc/eco.rst): 55 spare-cell clusters added by
+Three levels follow release 1.1 (doc/eco.rst): 55 spare-cell clusters added by
 ECO to `rmsc_eco2` as the tape-out database (`rmsc_spare`,
-signoff/rmsc_spare.toml), and a metal-only fix on it, in which a memory
+signoff/rmsc_spare.toml), a metal-only fix on it, in which a memory
 read's response waits for its handshake to end (`rmsc_metal`,
-signoff/rmsc_metal.toml, with its own RTL and bench patches in eco/).
+signoff/rmsc_metal.toml, with its own RTL and bench patches in eco/), and a
+second metal-only fix on that, in which COMMIT reads busy while a STATUS
+clear waits and a STATUS clear no longer changes the configuration
+(`rmsc_metal2`, signoff/rmsc_metal2.toml, with its own patches in eco/).
 
 In run clean_c11 (runs/clean_c11.rst) all five levels were rebuilt on a new
 machine from an empty build folder: `make spare` in a clean clone at commit
@@ -55,10 +58,14 @@ checks, `rmsc_eco`, `rmsc_eco2`, `rmsc_spare` and `rmsc_metal` with 30
 each; runs/clean_c11.rst, Release). **Release 1.2 is commit 06a2d7e** (run
 clean_c10).
 
-One item stands open (signoff/pending and Open items below): the spare
+Two items stand open (signoff/pending and Open items below). The spare
 level's tie nets are routed by the incremental route, which moved 394
 neighbours, since the route that holds every other net's wiring did not
-converge there.
+converge there. And `rmsc_metal2` is not signed off: its RTL and bench
+pass (`signoff run signoff/rmsc_metal2.toml --only
+lock,design,bench,coverage,mutants`, run clean_c13), but its held route
+stopped in round 3 on a keep-out, so the level has no database yet and
+releases 1.3 and earlier stand as the block's signed-off state.
 
 Release 1.1 is commit aff689b (runs/clean_c8.rst): `rmsc`, `rmsc_eco` and
 `rmsc_eco2` signed off, and its figures stand unchanged in the later runs.
@@ -120,9 +127,10 @@ The test that CI runs:
     make -j3 test
 
 It runs the bench with coverage and mutants, writes the kit update's files
-with their banned-cell check, checks the locked limits of the five sign-off
+with their banned-cell check, checks the locked limits of the six sign-off
 configurations, runs the four-state reset simulation of release 1.0's RTL,
-applies the functional ECO's patches and then the metal-only fix's, runs
+applies the functional ECO's patches and then those of the two metal-only
+fixes, runs
 each patched copy's bench and reset simulation (the spare level's bench is
 the functional ECO's), builds the flow through placement and runs the early
 sign-off of the placed database and our floorplan check. The three groups
@@ -161,10 +169,15 @@ route), `kit_route` and `kit_finish` (doc/eco.rst). `make spare-timing`,
 `check-spare`, `check-fingerprint`, `spare-picture`, `metal-timing`,
 `check-metal`, `check-masks` and `check-fingerprint-metal` are their timing
 tables and own checks; `views-spare` and `views-metal` write their views
-with the spare map.
+with the spare map. `make metal2-src`, `metal2-synth` and `metal2` build the
+triply patched copy, its synthesis and the second metal-only fix into
+build/rmsc_metal2/ in the stages `metal2_edit`, `metal2_route` (the held
+route) and `kit_finish`, and `metal2-timing`, `check-metal2`,
+`check-masks-metal2`, `check-fingerprint-metal2` and `views-metal2` are its
+timing table, own checks and views.
 
 `make signoff` builds everything that is not up to date and judges the
-five levels, two at a time, with detailed routes under a lock of their
+six levels, two at a time, with detailed routes under a lock of their
 own. For the first three levels it runs the command on `signoff/rmsc.toml`, our floorplan check, the scan
 shift simulation, the four-state reset simulation, the clock report
 (insertion, skew and clock-pin slew against the specification's targets) and
@@ -176,7 +189,8 @@ fingerprint against the committed one (signoff/rmsc_spare.fingerprint),
 `make check-spare` and the timing table; and for `rmsc_metal`
 `signoff/rmsc_metal.toml`, the fingerprint, `make check-metal`, `make
 check-masks`, the timing table and the doubly patched RTL's reset
-simulation, each level with its scan shift simulation, clock report, views
+simulation; and for `rmsc_metal2` the same with `signoff/rmsc_metal2.toml`
+and the triply patched RTL, each level with its scan shift simulation, clock report, views
 and power stage. Every check runs even when an earlier one fails, and the
 failed ones are listed at the end. `make signoff SIGNOFF_FLAGS=--record`
 also renews runs/signoff.csv. The design is flat, so sign-off timing is the
@@ -189,7 +203,7 @@ flat timing.
 | model/ | the reference model and the generator of tests/cases |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/, blocks/rmsc/ | the Tcl flow and the block's setup, floorplan, clock and ECO files |
-| eco/ | the kit update and its ECO, the functional ECO (patches, design file, edit stage), the spare cells and the metal-only fix (patches, edit and route stages) |
+| eco/ | the kit update and its ECO, the functional ECO (patches, design file, edit stage), the spare cells and the two metal-only fixes (patches, edit and route stages) |
 | signoff/ | the sign-off configurations and the locked limits |
 | scripts/ | our own checks (scan shift, reset simulation, floorplan, clock report, ECO, spares, base-layer fingerprint, changed masks) and a per-net wiring comparison of two DEF files |
 | doc/ | specification, interface, integration, ECO notes, verification plan, design review |
@@ -213,7 +227,7 @@ functional ECO changes a copy only.
   only swap flavours (in clean_c7 the session's +15.5 ps became +16.3 ps).
 - The finish stage's own static drop estimate (31.3 mV at SS) still rests
   on OpenSTA's default activity. The power stage (`make power`,
-  `power-eco`, `power-eco2`, `power-spare`, `power-metal`) simulates the
+  `power-eco`, `power-eco2`, `power-spare`, `power-metal`, `power-metal2`) simulates the
   bench on each final netlist (runs/power_activity.rst); in run clean_c11
   it ran for all five levels (the metal level's ahead of the record, in
   the checkout, at the same content; runs/clean_c11.rst).
@@ -224,6 +238,13 @@ functional ECO changes a copy only.
   route 29 minutes for 7, the spare level's 31 minutes for its 110 tie
   nets). The plan's "the two new routes take minutes" holds only for the
   metal-only fix's held route (4 rounds in 278 s, run clean_c11).
+- `rmsc_metal2` has no database: in run clean_c13 `make metal` rebuilt
+  every earlier level from an empty build folder in 4 hours 23 minutes
+  (the rebuilt tape-out database matched the committed fingerprint), and
+  `make metal2`'s edit then took 10 spares and left 24 nets to route, but the held route stopped in round 3 with 2 violations
+  against a keep-out on a released neighbour's own place (doc/eco.rst,
+  Second metal-only fix; signoff/pending, row `metal2_route`). Its
+  sign-off, own scripts, power stage and release runs have not run.
 - The spare level's tie nets are routed by the incremental route, which
   moved 394 neighbours (504 nets rerouted in all), and not by the route
   that holds every other net's wiring: that route did not converge in five
@@ -261,5 +282,6 @@ functional ECO changes a copy only.
   time it flat (doc/integration.rst, Open items).
 - The interface lists known limitations of the RTL found by reading it
   (doc/interface.rst, Known limitations). Release 1.0 keeps all of them, and
-  `rmsc_eco2` removes only the weight reads of CNN-off pixels, and
-  `rmsc_metal` the retry after a read's response.
+  `rmsc_eco2` removes only the weight reads of CNN-off pixels,
+  `rmsc_metal` the retry after a read's response, and `rmsc_metal2` the
+  two on STATUS clears.
