@@ -588,8 +588,10 @@ metal2: metal metal2-synth
 # The fix's nets span up to 50 um, and the router took ~commit_waiting's
 # net out of its window, where the session holds no wire (4.2 um beyond its
 # pins with windows of 5 um, 8.5 um with 8 um). Here the route is fenced
-# into its windows, which are 8 um wide.
-METAL2_HELD = HELD_MARGIN=8 HELD_FENCE=1
+# into its windows, which are 8 um wide, and a released neighbour that meets
+# a net which may not be released takes its start wiring back, since a
+# keep-out there blocked the neighbour's own place in run clean_c13.
+METAL2_HELD = HELD_MARGIN=8 HELD_FENCE=1 HELD_RESTORE=1
 
 metal2-stages:
 	@mkdir -p $(RESULTS_DIR)/reports

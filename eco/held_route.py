@@ -71,17 +71,20 @@ if not edited_nets:
 # router's later passes on stubborn tiles grew past 46 GB here, so no round
 # runs them. The rounds are separate sessions.
 round_number = int(os.environ.get("HELD_ROUND", "1"))
+restore = os.environ.get("HELD_RESTORE") == "1"
 rounds = int(os.environ.get("HELD_ROUNDS", "8"))
 # Keep-outs come from the check of the spliced database (below), one line
 # each: layer and box in database units. Either list may be missing in a
 # round, and the first round removes any that an earlier run left.
 released_list = os.path.join(results_dir, log_name + "_released.txt")
 keepout_list = os.path.join(results_dir, log_name + "_keepouts.txt")
+pinned_list = os.path.join(results_dir, log_name + "_pinned.txt")
 if round_number == 1:
-    for stale in (released_list, keepout_list):
+    for stale in (released_list, keepout_list, pinned_list):
         if os.path.exists(stale):
             os.remove(stale)
 released = read_names(released_list) if os.path.exists(released_list) else set()
+pinned = read_names(pinned_list) if os.path.exists(pinned_list) else set()
 keepouts = []
 if os.path.exists(keepout_list):
     with open(keepout_list) as lines:
@@ -292,7 +295,7 @@ def releasable(name):
     net = block.findNet(name) or block.findNet(name.replace("\\", ""))
     if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
         return None
-    if net_top.get(net.getName(), 0) > top_level:
+    if net_top.get(net.getName(), 0) > top_level or net.getName() in pinned:
         return None
     return net.getName()
 
@@ -507,22 +510,34 @@ if ours:
                  % (len(ours), rounds, check_report))
     bloat = int(0.01 * main_block.getDbUnitsPerMicron())
     freed = set()
+    restored = set()
     new_keepouts = []
+    plain_released = set(name.replace("\\", "") for name in released)
     for kind, layer_name, coordinates, names in ours:
         held_names = set(filter(None, (releasable(name) for name in names - plain_route_nets)))
         if held_names:
             freed |= held_names
+        elif restore and names & plain_route_nets <= plain_released:
+            restored |= set(name for name in released if name.replace("\\", "") in names)
         else:
             new_keepouts.append((layer_name, coordinates[0] - bloat, coordinates[1] - bloat,
                                  coordinates[2] + bloat, coordinates[3] + bloat))
+    # With HELD_RESTORE=1 a released neighbour that meets a net which may not
+    # be released takes its start wiring back and stays held from then on; a
+    # keep-out round that marker would block the neighbour's own place.
+    if restored:
+        with open(pinned_list, "w") as lines:
+            lines.write("".join(name + "\n" for name in sorted(pinned | restored)))
+        print("held route: %d released neighbours take their start wiring back: %s"
+              % (len(restored), " ".join(sorted(restored))))
     with open(released_list, "w") as lines:
-        lines.write("".join(name + "\n" for name in sorted(released | freed)))
+        lines.write("".join(name + "\n" for name in sorted((released | freed) - restored)))
     with open(keepout_list, "w") as lines:
         for keepout in [tuple(k) for k in keepouts] + new_keepouts:
             lines.write("%s %s %s %s %s\n" % keepout)
     os.remove(unchecked_db)
     print("held route: %d held nets released and %d keep-outs added for round %d"
-          % (len(freed), len(new_keepouts), round_number + 1))
+          % (len(freed - restored), len(new_keepouts), round_number + 1))
     sys.stdout.flush()
     next_round()
 os.replace(unchecked_db, out_db)
