@@ -750,13 +750,14 @@ build/rmsc_metal/, which it only reads:
   & (clear_waiting == 0)``. The spare flop nearest a sink of the hold
   register's gated clock joins that sink's net and holds the flag, whose
   next state ``commit_waiting | (pix_ready_ring & ~cfg_valid_ring)`` comes
-  from a spare inverter and OAI22 beside it, through the cluster's buffer.
-  The gated clock reaches the flop some 30 ps after the ring clock reaches
-  ``commit_waiting``, so its hold at FF needs the buffer: ``hold_clear``,
-  timed the same way, meets hold at FF by +32.8 ps on run clean_c13's
-  ``rmsc`` only through a hold buffer of 38 ps in its path. Its scan
-  enable and scan input stay tied low, so it is on no scan chain. The NAND2 output ``~capture``
-  reaches the sticky errors, the pending copy's clock gate and its valid
+  from a spare inverter and OAI22 beside ``commit_waiting``, through a
+  spare buffer beside them that drives the wire to the flop. The gated clock reaches the flop some 30 ps
+  after the ring clock reaches ``commit_waiting``, and ``hold_clear``, timed
+  the same way, meets hold at FF by +32.8 ps on run clean_c13's ``rmsc``
+  only through a hold buffer of 38 ps in its path, so the flag's path takes
+  the spare buffer. Its scan
+  enable and scan input stay tied low, so it is on no scan chain. The NAND2
+  output ``~capture`` reaches the sticky errors, the pending copy's clock gate and its valid
   flag; the last two inputs take ``~capture | ~hold_take_config`` from a
   spare OR2. No cell is added, removed, moved or swapped, and the stage
   stops if any instance's master, place or orientation changed, or if the
@@ -765,36 +766,16 @@ build/rmsc_metal/, which it only reads:
 - ``metal2_route`` is the held route of the first fix with its fresh check
   of each round (``eco/held_route.py``, ``eco/held_check.tcl``), on the
   edited nets of this fix, the hold clock's leaf net among them. These nets
-  span up to 53 um, and the router took ``~commit_waiting`` (``_000029_``)
-  along M2 up to 10 um beyond its pins, where the windows of 5 um held no
-  wire, so the splice stopped. The route here has windows of 8 um and a
-  fence (``HELD_FENCE=1``): routing blockages on M2 to M4 outside the union
-  of the windows, each shrunk by 1 um. The splice now accepts a shape that
-  lies inside that union, whichever net's window holds it, since every
-  held shape that touches any window is in the session; it used to demand
-  the net's own window, which was stricter than the session needs.
+  span up to 53 um, and with the first fix's windows of 5 um the router
+  took ``~commit_waiting`` along M2 beyond its pins, where the session held
+  no wire. Here the windows are 8 um wide and fenced (``HELD_FENCE=1``:
+  routing blockages on M2 to M4 outside the union of the windows, each
+  shrunk by 1 um). The splice accepts a shape that lies inside that union,
+  whichever net's window holds it, since every held shape that touches a
+  window is in the session. A released neighbour that a fresh check finds
+  against a net that may not be released takes its start wiring back and
+  stays held from then on (``HELD_RESTORE=1``), since a keep-out round
+  that marker blocked the neighbour's own place.
 - ``kit_finish`` writes the database, views, GDS and SPEF with no
   threshold-voltage swap.
 
-In run clean_c13 (runs/clean_c13.rst) ``metal2_edit`` took 10 spares from
-three clusters (c00: the flop, an inverter, the OAI22 and the buffer; c01:
-two NAND2, a NOR2, an inverter and the AND2; c10: the OR2) and left 24 nets
-to route, among them the hold clock's leaf net
-(``clknet_2_3__leaf_u_config.hold_clk``, 36 sinks in the tree, the flop
-26.4 um from the nearest) and ``~commit_waiting``, which now reaches c00
-and spans 53 um. The held route's first two rounds ended clean in their
-sessions, and their fresh checks found 9 and then 4 corner-spacing markers
-naming routed nets, which released 10 held neighbours and added 3
-keep-outs. In round 3 the released ``_003316_`` met a keep-out that round 2
-had placed round its marker against the held ``net8351`` (M2, at 108.55,
-20.38 um), and the session ended with 2 violations against that keep-out
-and no held net to release, so the stage stopped and ``rmsc_metal2`` has
-no database yet (signoff/pending, row ``metal2_route``).
-
-A keep-out round a marker between a released neighbour and a net that may
-not be released blocks that neighbour's own place once it is routed again.
-Two mends follow from the trace and were not yet run: a released
-neighbour whose marker would become a keep-out keeps its start wiring
-instead, and the flag's next-state logic takes the spares nearest
-``commit_waiting`` rather than those nearest the flop, which shortens
-``~commit_waiting`` to the cluster beside its register.

@@ -151,13 +151,13 @@ set leaf_net [$sink getNet]
 puts [format "metal2: spare flop %s joins %s (%d sinks of the hold clock), %.1f um from %s" [$flop getName] \
   [$leaf_net getName] [llength $sinks] [expr {$distance / $dbu}] [pin_name $sink]]
 # The next-state logic sits by commit_waiting, whose net also reaches the
-# read data and the transfer control there, and the buffer by the flop.
+# read data and the transfer control there. The buffer beside it drives the
+# wire to the flop, which the OAI22 alone drove at 338 ps of slew at SS.
 foreach iterm [$commit_n getITerms] {
   if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] -> x y }
 }
 set valid [spare_gate inv $x $y metal2_cfg_valid_ring [list A $valid_n]]
 set take [spare_gate oai $x $y metal2_take_config [list A1 $ready_n A2 $valid B1 $commit_n B2 $commit_n]]
-lassign [$flop getLocation] x y
 set take_delayed [spare_gate buf $x $y metal2_take_config_delayed [list A $take]]
 lappend used [$flop getName]
 take_spare $flop
