@@ -103,21 +103,9 @@ a net that may not be released now takes its start wiring back and stays
 held (``HELD_RESTORE=1``, this level only), and the flag's next-state
 inverter and OAI22 take the spares beside ``commit_waiting`` (cluster c01)
 instead of those beside the flop, so ``~commit_waiting`` no longer runs to
-c00. The route then converged (755 s, peak 10.0 GB):
-
-===== ============================= ====================== ==========================
-round markers naming routed nets    neighbours released     start wiring taken back
-===== ============================= ====================== ==========================
-1     7                             5                      
-2     4                             4                      
-3     3                             2                      ``_003316_``
-4     2                             0                      ``_003385_``, ``_006216_``
-5     1 (a keep-out added)          0                      
-6     0                                                    
-===== ============================= ====================== ==========================
-
-31 nets were drawn (23 edited, 8 released neighbours). The metal level's
-route, run again under the changed script, gave the same database.
+c00. The route then converged in six rounds (755 s, peak 10.0 GB; 31 nets
+drawn, 23 edited and 8 released neighbours). The metal level's route, run
+again under the changed script, gave the same database.
 
 The first sign-off of ``rmsc_metal2`` (``signoff run
 signoff/rmsc_metal2.toml -j 8``) failed ``electrical`` at SS::
@@ -125,8 +113,23 @@ signoff/rmsc_metal2.toml -j 8``) failed ``electrical`` at SS::
     fail slew/func/SS: 3 pins over; worst spare_c00_buf0/A 0.3377 ns (at most 0.32), spare_c01_inv1/A 0.3349 ns (at most 0.32)
 
 The OAI22xp5 in c01 drove the wire to the buffer in c00 alone. Its hold at
-FF was +60.5 ps. Every other check that had ended by then passed,
+FF was +60.5 ps there. Every other check that had ended by then passed,
 ``frozen`` among them (15 of 15, with one clock-tree change allowed under
 ``except``), and ``crossings`` with the flag named by its net
 ``u_config.hold_take_config_n``. The run was stopped, and the buffer now
 sits beside the OAI22 in c01, so that the buffer drives the wire.
+
+With the buffer in c01 the held route ran again (780 s, peak 10.0 GB):
+
+===== ============================= ====================== ==========================
+round markers naming routed nets    neighbours released     start wiring taken back
+===== ============================= ====================== ==========================
+1     8 (3 keep-outs added)         5
+2     2                             2
+3     1                                                    ``_003316_``
+4     1                                                    ``_003385_``
+5     1 (a keep-out added)
+6     0
+===== ============================= ====================== ==========================
+
+It drew 28 nets, the 23 edited ones and 5 released neighbours.

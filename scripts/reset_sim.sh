@@ -54,7 +54,7 @@ awk '
   }
 ' "$work/state.vcd" | sort > "$work/unknown.txt"
 exempt='rd_out|[a-z_]*rdata|[a-z_]*wdata|wd_in|(wgt|map)_ring_(addr|we)|(map|weight)_lane'
-exempt+='|hold_config|hold_clear|op_write|op_addr|lane_data|pix_read_data'
+exempt+='|hold_config|hold_clear|hold_take_config|op_write|op_addr|lane_data|pix_read_data'
 grep -Ev "\.($exempt)\$" "$work/unknown.txt" > "$work/unknown_state.txt"
 if [ -s "$work/unknown_state.txt" ]; then
   head -20 "$work/unknown_state.txt" | sed 's/^/unknown after the power-up reset: /'

@@ -25,7 +25,7 @@ gds = "$metal/6_final.gds"
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_c*_flop0"]
+except = ["spare_c00_flop0"]
 reason = "the spare flop of hold_take_config is clocked by the hold register's gated clock, as the fix needs"
 
 # CORNERS
