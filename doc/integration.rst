@@ -555,8 +555,7 @@ Software that polls a read's response waits at most two ring cycles
 longer and needs no retry after it.
 
 ``rmsc_metal2`` makes the second fix in metal alone, on ``rmsc_metal``
-(not yet built to a database or signed off; doc/eco.rst, Second metal-only
-fix):
+(run clean_c13):
 COMMIT reads busy while a COMMIT, a STATUS clear or the automatic transfer
 waits to start, and a transfer of STATUS clears alone changes no
 configuration (Lowan-RMSC interface, Configuration transfer and Resets). The

@@ -837,3 +837,9 @@ command's analysis finishes, as in the earlier level. The draw hit two
 mutants of ``rmsc_config.sv`` (``~transfer_start`` stuck at 0 in the logic of
 ``commit_waiting``, and ``cfg_ack`` inverted), both caught, and none of the
 changed lines.
+
+The full sign-off of ``rmsc_metal2`` in run clean_c13 also ran the 12
+entries on the synthesised and the final netlist (``gatesim``, 24 of 24),
+proved the final netlist equal to the triply patched RTL's synthesis
+(``equiv``, 6 of 6, the spare flop matched to ``hold_take_config``) and
+passed ``rtl`` (6 of 6).

@@ -1,5 +1,5 @@
-Second metal-only fix: function passes, held route stopped
-==========================================================
+Second metal-only fix rmsc_metal2, built and signed off
+=======================================================
 
 Run clean_c13 adds the level ``rmsc_metal2``, a second fix in metal alone on
 ``rmsc_metal``: COMMIT reads busy while a STATUS clear or the automatic
@@ -133,3 +133,52 @@ round markers naming routed nets    neighbours released     start wiring taken b
 ===== ============================= ====================== ==========================
 
 It drew 28 nets, the 23 edited ones and 5 released neighbours.
+
+Sign-off
+--------
+
+``signoff run signoff/rmsc_metal2.toml -j 8`` at the content of commit
+6395afd passed every check but ``record``, and ``signoff run
+signoff/rmsc_metal2.toml -j 12 --record`` then wrote the level's row of
+runs/signoff.csv::
+
+    SIGNOFF PASS rmsc_metal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================ =========================================
+figure                       ``rmsc_metal2``
+============================ =========================================
+setup slack, SS              +16.314 ps
+hold slack, FF               +5.184 ps
+cells changed (goal)         0
+nets rerouted                27
+``frozen``                   15 of 15, one clock-tree change allowed
+``equiv``, ``rtl``           6 of 6 each
+power                        109.95 mW
+static IR drop               7.997 mV (1.14%)
+synthesis of the patched RTL 58,230 cells
+============================ =========================================
+
+Our scripts on the level (``make metal2-timing check-metal2
+check-masks-metal2 check-fingerprint-metal2 reset-sim-metal2
+scan-sim-metal2 clock-report-metal2 views-metal2``) passed:
+
+- ``check-metal2``: 11 of 715 spares wired into logic, 704 left, no banned
+  cell, SLVT 0.33%.
+- ``check-masks-metal2``: M1 to M4 and V1 to V3 changed against
+  ``rmsc_metal``; M5 to M9 and their vias unchanged.
+- ``check-fingerprint-metal2``: 197,216 instances, 0 differences.
+- ``scan-sim-metal2``: 16 chains, longest 454.
+- ``clock-report-metal2``: all 20 targets met (pixel clock skew 62.9,
+  58.7 and 57.7 ps at SS, TT and FF).
+- ``reset-sim-metal2`` failed first on ``u_config.hold_take_config``,
+  unknown after the power-up reset. The flag has no reset, like
+  ``hold_config`` and ``hold_clear``, and the pending copy takes it only
+  with the synchronised request, which is reset. It joined the script's
+  list of held crossing data, and the simulation then passed on both metal
+  levels.
+
+Not run: the level's release run (``--release``) and those of the other
+five configurations at the same commit, one ``make signoff`` of the six
+levels, and CI on the final commit. The power stage of ``rmsc_metal2``
+(``make power-metal2``) was still running its workload simulation when
+this record was written.

@@ -206,5 +206,5 @@ route of the spare level's tie nets.
 
 clean_c13.rst records the second metal-only fix ``rmsc_metal2``: its RTL
 and bench patches with their function-level sign-off, the rebuild of every
-earlier level on a new machine from an empty build folder, and the fix's
-edit and held route, which stopped in its third round.
+earlier level on a new machine from an empty build folder, the fix's edit,
+the held route's fence and start-wiring rule, and the level's sign-off.
