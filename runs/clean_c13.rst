@@ -177,8 +177,11 @@ scan-sim-metal2 clock-report-metal2 views-metal2``) passed:
   list of held crossing data, and the simulation then passed on both metal
   levels.
 
+CI (``.ci/run`` with an empty ``HOME``) passed in a clean clone at commit
+7271014 in 816 s, the new level's bench among its runs.
+
 Not run: the level's release run (``--release``) and those of the other
-five configurations at the same commit, one ``make signoff`` of the six
-levels, and CI on the final commit. The power stage of ``rmsc_metal2``
+five configurations at the same commit, and one ``make signoff`` of the six
+levels. The power stage of ``rmsc_metal2``
 (``make power-metal2``) was still running its workload simulation when
 this record was written.
