@@ -732,8 +732,10 @@ after the ``rmsc_eco2`` and ``rmsc_metal`` patches, adds the waiting clear
 and the waiting automatic transfer to COMMIT's busy term, and sends a flag
 with each transfer, ``hold_take_config``, loaded with the hold register and
 set when the transfer carries a COMMIT or is the automatic one. The pixel
-side loads the pending copy and sets its valid flag only on a transfer with
-the flag set; a transfer of STATUS clears alone still clears STATUS. We
+side loads the pending copy and sets its valid flag on a transfer with the
+flag set, and on any transfer while its valid flag is low, since the held
+copy is then the committed copy that the automatic transfer would bring. A
+transfer of STATUS clears alone still clears STATUS. We
 make the fix in metal alone on the signed-off ``rmsc_metal`` database and
 sign the result off as ``rmsc_metal2`` (signoff/rmsc_metal2.toml). ``make
 metal2-src`` builds the triply patched copy in build/rmsc_metal2/src, and
@@ -758,8 +760,10 @@ build/rmsc_metal/, which it only reads:
   the spare buffer. Its scan
   enable and scan input stay tied low, so it is on no scan chain. The NAND2
   output ``~capture`` reaches the sticky errors, the pending copy's clock gate and its valid
-  flag; the last two inputs take ``~capture | ~hold_take_config`` from a
-  spare OR2. No cell is added, removed, moved or swapped, and the stage
+  flag. The last two inputs take ``~capture | (~hold_take_config &
+  cfg_pend_valid)`` from a spare AND2 and OR2 beside them, the AND2 reading
+  ``cfg_pend_valid`` from the inverter that the netlist has on the
+  register's QN. No cell is added, removed, moved or swapped, and the stage
   stops if any instance's master, place or orientation changed, or if the
   netlist's structure differs from what it expects. The procedures that it
   shares with ``metal_edit`` are in ``eco/metal_procs.tcl``.

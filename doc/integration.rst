@@ -558,7 +558,8 @@ longer and needs no retry after it.
 (run clean_c13):
 COMMIT reads busy while a COMMIT, a STATUS clear or the automatic transfer
 waits to start, and a transfer of STATUS clears alone changes no
-configuration (Lowan-RMSC interface, Configuration transfer and Resets). The
+configuration that the pixel domain holds (Lowan-RMSC interface,
+Configuration transfer and Resets). The
 ports, outline, pins, clock-tree cells and base layers are those of
 ``rmsc_metal``, and one spare flop joins the configuration hold register's
 gated clock (doc/eco.rst, Second metal-only fix). For the parent's software
@@ -569,7 +570,10 @@ whatever STATUS writes come first, so software that clears STATUS after
 such a reset no longer has to write and commit the configuration again
 before the next frame. COMMIT now reads busy until every queued transfer
 has ended, so a poll after a COMMIT and a STATUS clear sent back to back can
-take up to six ring cycles longer than before.
+take up to six ring cycles longer than before. After a pixel-domain reset
+alone the configuration is still held within 15 ``pix_clk`` cycles of the
+first accepted edge, whatever STATUS writes come before, during or after
+the reset.
 
 Open items
 ----------

@@ -379,9 +379,12 @@ A transfer carries the committed copy as it stood when the transfer started.
 A commit during a transfer is sent after it, and several commits during one
 transfer are sent as one, so the last of them stays. A write to STATUS with
 bits set sends a transfer that clears those bits, and a write of 0 to STATUS
-sends none. In ``rmsc_metal2`` the pixel side takes the configuration only
-from a transfer that carries a COMMIT or is the automatic transfer below, so
-a transfer of STATUS clears alone clears those bits and changes nothing else.
+sends none. In ``rmsc_metal2`` the pixel side takes the configuration from
+a transfer that carries a COMMIT or is the automatic transfer below, and
+from any transfer that reaches it while it holds no configuration, which then
+brings the committed copy as the automatic transfer would. A transfer of
+STATUS clears alone to a pixel domain that holds a configuration clears those
+bits and changes nothing else.
 COMMIT then reads busy from the slot after a STATUS write with bits set, as
 after a COMMIT write, and also while the automatic transfer below waits
 behind another transfer. In the levels up to ``rmsc_metal`` a transfer of
@@ -419,7 +422,10 @@ which it takes that transfer, and a ``sof`` sampled before that edge is
 discarded. Counted from the pixel domain's first accepted edge (see Resets),
 that edge comes at most 15 ``pix_clk`` cycles later when the pixel domain is
 reset alone, and at most 19 when both domains are released together. Both
-bounds use the crossing times of Memory handshake timing.
+bounds use the crossing times of Memory handshake timing, and they hold with
+any STATUS writes before, during or after the reset, since a transfer that a
+clear starts ahead of the automatic one reaches a pixel domain that holds no
+configuration and brings the committed copy.
 
 - Pixel-domain reset alone. The ring side sees the pixel domain leave reset
   and raises its request at most three ring cycles (12 ns) after the first
@@ -429,16 +435,6 @@ bounds use the crossing times of Memory handshake timing.
   pixel domain's first accepted edge comes more than 4 ns after the release,
   so the request rises less than 16 ns after it, and the pixel side takes the
   transfer at most 3 ns later.
-
-In ``rmsc_metal2`` a STATUS clear that the client samples during a
-pixel-domain reset alone, or up to one ring cycle after the first accepted
-edge, can start its transfer before the ring side has seen the pixel domain
-leave reset. That transfer brings no configuration, and the automatic
-transfer follows it six ring cycles (24 ns) later, while COMMIT reads busy
-throughout. The clear's request rises
-at most 8 ns after the first accepted edge, on the ring edge on which the
-synchronised ready flag rises, so the bound for a pixel-domain reset alone is
-then 35 cycles (8 + 24 + 3 ns).
 
 Resets
 ------
@@ -631,7 +627,7 @@ STATUS clears.
   pixel domain keeps its configuration, so the next STATUS clear moves the
   next frame to the defaults (W = 64, H = 16) unless software writes and
   commits again. In ``rmsc_metal2`` a STATUS clear changes no configuration
-  (see Configuration transfer).
+  that the pixel domain holds (see Configuration transfer).
 - COMMIT does not read busy while a STATUS clear waits for its transfer, so
   it can read not busy before the bits have been cleared. In ``rmsc_metal2``
   it reads busy from the slot after the STATUS write.

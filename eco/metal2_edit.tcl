@@ -30,6 +30,7 @@ set ready_n [inverse_of {u_config.u_return_sync.sync_out\[1\]$*}]
 set valid_n [inverse_of {u_config.u_return_sync.sync_out\[2\]$*}]
 set request_n [inverse_of {u_config.u_req_sync.sync_out$*}]
 set ack_n [inverse_of {u_config.cfg_ack$*}]
+set pend_valid_n [inverse_of {u_config.cfg_pend_valid$*}]
 
 # SPARE CELLS
 # The nearest free spare of a kind (inv, nand, nor, and, or, oai, flop) to
@@ -191,8 +192,20 @@ move_load $read_iterm $read_idle
 # capture = cfg_req_pix & ~cfg_ack reaches the pending copy's clock gate,
 # its valid flag and the sticky errors as the NAND2 output ~capture. The
 # inputs that reach the clock gate or the valid flag take
-# ~capture | ~hold_take_config from a spare OR2, and the sticky errors keep
-# ~capture, since a transfer of STATUS clears alone still clears them.
+# ~capture | (~hold_take_config & cfg_pend_valid) from a spare AND2 and OR2,
+# and the sticky errors keep ~capture, since a transfer of STATUS clears
+# alone still clears them. cfg_pend_valid comes from the inverter that the
+# netlist already has on the register's QN.
+set pend_valid ""
+foreach iterm [$pend_valid_n getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_repeater $inst] && [string match INV* [[$inst getMaster] getName]]} {
+    set pend_valid [output_net $inst]
+    break
+  }
+}
+if {$pend_valid eq "" || $pend_valid eq "NULL"} { error "metal2: no inverter on the QN of cfg_pend_valid" }
+puts "metal2: cfg_pend_valid on [$pend_valid getName]"
 set capture_n ""
 foreach load [loads_of $request_n 1] {
   lassign $load iterm net inverted
@@ -210,7 +223,8 @@ foreach load $config_loads {
   if {[lindex $load 2]} { error "metal2: [pin_name [lindex $load 0]] sees capture in true polarity" }
 }
 lassign [centre [lmap load $config_loads {lindex $load 0}]] x y
-set capture_config_n [spare_gate or $x $y metal2_capture_config_n [list A [lindex $config_loads 0 1] B $take_n]]
+set keep_config [spare_gate and $x $y metal2_keep_config [list A $take_n B $pend_valid]]
+set capture_config_n [spare_gate or $x $y metal2_capture_config_n [list A [lindex $config_loads 0 1] B $keep_config]]
 foreach load $config_loads { move_load [lindex $load 0] $capture_config_n }
 
 # BASE LAYERS UNCHANGED

@@ -70,7 +70,7 @@
       "+test=framing",
       "+test=ring",
       "+test=random,metal_phase +seed=1 +ring_ns=3.993",
-      "+test=eco2_cnn_off,eco2_ring_off,eco2_cnn_on_next,eco2_commit_wait,eco2_reset_wait,metal_next_access,metal_phase,metal_reset_wait,metal2_status_clear,metal2_ring_reset_clear +ring_ns=4.013 +cases=build/rmsc_metal2/src/tests/cases"
+      "+test=eco2_cnn_off,eco2_ring_off,eco2_cnn_on_next,eco2_commit_wait,eco2_reset_wait,metal_next_access,metal_phase,metal_reset_wait,metal2_status_clear,metal2_ring_reset_clear,metal2_reset_clear +ring_ns=4.013 +cases=build/rmsc_metal2/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,13 +1,14 @@
 Metal-only fix rmsc_metal2: COMMIT reads busy while a STATUS clear or the
 automatic transfer waits to start, and the pixel side takes the held
-configuration only from a transfer that carries a COMMIT or is the automatic
-one, so that a transfer of STATUS clears alone leaves the pending and active
-copies as they were. Applied by make after the rmsc_eco2 and rmsc_metal
-patches to a copy of rtl/ (make metal2-src).
+configuration from a transfer that carries a COMMIT or is the automatic one,
+and from any transfer while it holds no configuration, so that a transfer of
+STATUS clears alone leaves a configuration that the pixel side holds as it
+was. Applied by make after the rmsc_eco2 and rmsc_metal patches to a copy of
+rtl/ (make metal2-src).
 
 --- a/rtl/rmsc_config.sv
 +++ b/rtl/rmsc_config.sv
-@@ -148,10 +148,14 @@ module rmsc_config (
+@@ -148,10 +148,14 @@
    logic [3:0] clear_waiting;
    logic       transfer_idle;
    logic       transfer_start;
@@ -24,15 +25,13 @@ patches to a copy of rtl/ (make metal2-src).
  
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -173,10 +177,14 @@ module rmsc_config (
+@@ -173,10 +177,12 @@
    // Transfer hold register
    // Send a held copy of the committed copy, with no reset on it or its gate,
    // because a ring reset returns the committed copy to its defaults while the
 -  // pixel side may still be taking the transfer.
 +  // pixel side may still be taking the transfer. hold_take_config marks a
-+  // transfer that carries a COMMIT or is the automatic one; the pixel side
-+  // takes the held copy only from such a transfer, so a transfer that
-+  // carries STATUS clears alone leaves its configuration as it was.
++  // transfer that carries a COMMIT or is the automatic one.
    logic        hold_clk;
    logic [31:0] hold_config;
    logic [3:0]  hold_clear;
@@ -40,7 +39,7 @@ patches to a copy of rtl/ (make metal2-src).
  
    rmsc_clock_gate u_hold_gate (
      .clk       (ring_clk),
-@@ -186,11 +194,14 @@ module rmsc_config (
+@@ -186,11 +192,14 @@
    );
  
    always_ff @(posedge hold_clk) begin
@@ -57,7 +56,7 @@ patches to a copy of rtl/ (make metal2-src).
    logic [31:0] read_data;
  
    always_comb begin
-@@ -200,7 +211,7 @@ module rmsc_config (
+@@ -200,7 +209,7 @@
        12'h002: read_data = {18'd0, height};
        12'h003: read_data = {27'd0, page, 2'd0, gain};
        12'h004: read_data = {30'd0, cnn_enable, pd_enable};
@@ -66,7 +65,7 @@ patches to a copy of rtl/ (make metal2-src).
        12'h006: read_data = {28'd0, status_ring};
        default: read_data = '0;
      endcase
-@@ -211,6 +222,7 @@ module rmsc_config (
+@@ -211,6 +220,7 @@
    // PIXEL SIDE
    logic       cfg_req_pix;
    logic       capture;
@@ -74,17 +73,22 @@ patches to a copy of rtl/ (make metal2-src).
    logic       pix_ready;
    logic [3:0] sticky_errors;
  
-@@ -220,7 +232,8 @@ module rmsc_config (
+@@ -220,7 +230,13 @@
      .sync_out (cfg_req_pix)
    );
  
 -  assign capture = cfg_req_pix & ~cfg_ack;
++  // The pixel side takes the held copy from a transfer that carries a COMMIT
++  // or is the automatic one, and from any transfer while it holds no
++  // configuration, whose held copy is then the committed copy that the
++  // automatic transfer would bring. A transfer of STATUS clears alone leaves
++  // a configuration that the pixel side holds as it was.
 +  assign capture        = cfg_req_pix & ~cfg_ack;
-+  assign capture_config = capture & hold_take_config;
++  assign capture_config = capture & (hold_take_config | ~cfg_pend_valid);
  
    always_ff @(posedge pix_clk) begin
      if (!pix_rst_n) begin
-@@ -231,7 +244,7 @@ module rmsc_config (
+@@ -231,7 +247,7 @@
      end else begin
        pix_ready <= 1'b1;
        cfg_ack   <= cfg_req_pix;
@@ -93,7 +97,7 @@ patches to a copy of rtl/ (make metal2-src).
          cfg_pend_valid <= 1'b1;
        end
  
-@@ -249,7 +262,7 @@ module rmsc_config (
+@@ -249,7 +265,7 @@
  
    rmsc_clock_gate u_pending_gate (
      .clk       (pix_clk),

@@ -30,8 +30,8 @@ signoff/rmsc_spare.toml), a metal-only fix on it, in which a memory
 read's response waits for its handshake to end (`rmsc_metal`,
 signoff/rmsc_metal.toml, with its own RTL and bench patches in eco/), and a
 second metal-only fix on that, in which COMMIT reads busy while a STATUS
-clear waits and a STATUS clear no longer changes the configuration
-(`rmsc_metal2`, signoff/rmsc_metal2.toml, with its own patches in eco/).
+clear waits and a STATUS clear no longer changes a configuration that the
+pixel domain holds (`rmsc_metal2`, signoff/rmsc_metal2.toml, with its own patches in eco/).
 
 In run clean_c11 (runs/clean_c11.rst) all five levels were rebuilt on a new
 machine from an empty build folder: `make spare` in a clean clone at commit
