@@ -305,7 +305,7 @@ Five faults in the method were found and fixed in the plan. Run clean_c10
 (runs/clean_c10.rst) built both levels and made the runs that cover S1, S2,
 S3 in part and S5; run clean_c11 (runs/clean_c11.rst) rebuilt all five
 levels from an empty folder and covers S2 (``frozen`` passes on the metal level)
-and S3 in part; run clean_c13 covers S4 on the second fix's level.
+and S3 in part; run clean_c14 covers S4 on the second fix's level.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ and S3 in part; run clean_c13 covers S4 on the second fix's level.
        ``except`` with the reason.
      - Sign-off's ``equiv`` and ``frozen`` and our clock report on the
        level that uses a spare flop. The first fix uses a spare AND2 and no
-       flop. The second (``rmsc_metal2``, run clean_c13) joins a spare
+       flop. The second (``rmsc_metal2``, run clean_c14) joins a spare
        flop to the hold register's gated clock, whose enable loads the new
        flag with the hold register, and names it under ``except``:
        ``equiv`` passed (6 of 6), ``frozen`` passed with one clock-tree

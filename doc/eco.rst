@@ -784,21 +784,21 @@ build/rmsc_metal/, which it only reads:
   threshold-voltage swap.
 
 
-Changes and timing in run clean_c13 (runs/clean_c13.rst), from the held
-route (six rounds, 780 s) and sign-off (``signoff run
-signoff/rmsc_metal2.toml -j 8``):
+Changes and timing in run clean_c14 (runs/clean_c14.rst), from the held
+route (six rounds, 688 s) and sign-off (``signoff run
+signoff/rmsc_metal2.toml -j 8 --record``):
 
 ============================================ =====================
 change                                       count
 ============================================ =====================
-spares used                                  10 from clusters c00, c01
-                                             and c10 (704 left)
+spares used                                  11 from clusters c00, c01
+                                             and c10 (703 left)
 cells added, removed, resized or moved       0
-nets routed by the held route                28 (23 edited, 5
+nets routed by the held route                29 (25 edited, 4
                                              released)
 released neighbours given back their start   2 (``_003316_``,
 wiring                                       ``_003385_``)
-nets whose wires differ (sign-off)           27
+nets whose wires differ (sign-off)           28
 clock-tree changes (sign-off ``frozen``)     1, the spare flop under
                                              ``except``
 masks changed (``make check-masks-metal2``)  M1 to M4, V1 to V3
@@ -810,13 +810,12 @@ mode   corner setup before/after hold before/after slew misses
 func   SS     +16.3 / +16.3      +13.7 / +13.7     0 / 0
 func   TT     +246.1 / +246.1    +10.6 / +10.7     0 / 0
 func   FF     +363.3 / +363.3    +5.2 / +5.2       0 / 0
-shift  SS     +218.6 / +218.6    +13.7 / +13.7     0 / 0
+shift  SS     +218.5 / +218.6    +13.7 / +13.7     0 / 0
 ====== ====== ================== ================= ===========
 
 Slack in ps, before on ``rmsc_metal`` and after on ``rmsc_metal2``, from
 ``make metal2-timing`` (build/rmsc_metal2/metal2_timing.txt, which also
 holds the shift rows at TT and FF: +420.7 and +532.3 ps of setup after).
-The fix's paths are not among the worst. The first build of the level drove
-the wire to the flop's cluster from the OAI22 alone, which sign-off's
-``electrical`` failed at SS (338 ps of slew on two pins, against 320), so
-the buffer now sits beside the OAI22.
+The fix's paths are not among the worst. The buffer sits beside the OAI22
+because the OAI22 alone drove the wire to the flop's cluster at 338 ps of
+slew at SS, over the limit of 320 ps in sign-off's ``electrical``.

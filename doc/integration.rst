@@ -555,7 +555,7 @@ Software that polls a read's response waits at most two ring cycles
 longer and needs no retry after it.
 
 ``rmsc_metal2`` makes the second fix in metal alone, on ``rmsc_metal``
-(run clean_c13):
+(run clean_c14):
 COMMIT reads busy while a COMMIT, a STATUS clear or the automatic transfer
 waits to start, and a transfer of STATUS clears alone changes no
 configuration that the pixel domain holds (Lowan-RMSC interface,

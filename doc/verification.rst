@@ -744,12 +744,12 @@ Second metal-only fix rmsc_metal2
 
 In ``rmsc_metal2`` COMMIT reads busy while a COMMIT, a STATUS clear or the
 automatic transfer waits to start, and a transfer of STATUS clears alone
-changes no configuration (Lowan-RMSC interface, Configuration transfer and
-Resets). The bench is a fourth patch (``eco/rmsc_metal2_bench.patch``),
+changes no configuration that the pixel domain holds (Lowan-RMSC interface,
+Configuration transfer and Resets). The bench is a fourth patch (``eco/rmsc_metal2_bench.patch``),
 which ``make metal2-src`` applies after the ``rmsc_eco2`` and ``rmsc_metal``
 patches to build/rmsc_metal2/src. It adds the case ``wide`` (two 128 x 20
 frames with SELECT 0x12, the first with ENABLE 3 and the second with ENABLE
-1), written by ``model/gen_cases.py`` like the others, and two runs, which
+1), written by ``model/gen_cases.py`` like the others, and three runs, which
 follow the ``metal_*`` runs in the last entry of ``eco/rmsc_metal2.json``.
 
 .. list-table::
@@ -788,20 +788,32 @@ follow the ``metal_*`` runs in the last entry of ``eco/rmsc_metal2.json``.
        the next frame after the minimum blanking must be formed on the
        configuration held before the reset, every pixel equal to the model,
        with STATUS 0 after it.
+   * - ``metal2_reset_clear``
+     - Frame 0 of ``wide`` is committed, and the pixel domain is reset alone
+       five times: without a STATUS write, with a write of 0xF sampled
+       1.4 ns before the fall of a 9 ns reset, 28 ns after the fall of a
+       32 ns reset, and on the last ring edge before and the first after
+       the first accepted edge F. A ``wide`` frame follows each with its
+       ``sof`` sampled on edge F + 16. Every pixel must leave the block equal
+       to the model on the committed copy, and STATUS must read 0 after it.
 
 Results
 ~~~~~~~
 
 The bench was built with Verilator as in Running the bench, on the triply
-patched copy and on two others: the ``rmsc_metal`` copy with the new bench
-patch, and the triply patched copy with ``automatic_transfer`` taken out of
-the COMMIT read by hand. All 12 entries of ``eco/rmsc_metal2.json`` pass on
-the triply patched copy (6.3 s of simulation), and all 12 of
-``eco/rmsc_metal.json`` pass on the ``rmsc_metal`` copy with the new bench
-patch (6.5 s), so the patch changes nothing that the earlier runs use.
+patched copy and on three others: the ``rmsc_metal`` copy with the new bench
+patch, the triply patched copy with ``automatic_transfer`` taken out of the
+COMMIT read by hand, and the triply patched copy whose pixel side takes the
+configuration only from a transfer with ``hold_take_config`` set. All 12
+entries of ``eco/rmsc_metal2.json`` pass on the triply patched copy (6.5 s
+of simulation), and all 12 of ``eco/rmsc_metal.json`` pass on the
+``rmsc_metal`` copy with the new bench patch (4.5 s), so the patch changes
+nothing that the earlier runs use.
 
-On the ``rmsc_metal`` copy both new runs fail (the last entry: 37 errors, 20
-in ``metal2_status_clear`` and 17 in ``metal2_ring_reset_clear``)::
+On the ``rmsc_metal`` copy the first two new runs fail (the last entry: 37
+errors, 20 in ``metal2_status_clear`` and 17 in
+``metal2_ring_reset_clear``), and ``metal2_reset_clear`` passes, since every
+transfer there brings the configuration::
 
     status clear trial 0: COMMIT reads not busy on ring edge 29, the slot after the STATUS write
     STATUS clear after the idle ring reset: COMMIT reads not busy on ring edge 1953, the slot after the STATUS write
@@ -821,12 +833,29 @@ without a break, up to N + 20, N + 13 and N + 12 at positions 0 to 2, up to
 N + 6 where the clear travels alone and up to N + 11 where it waits behind
 the automatic transfer.
 
+``metal2_reset_clear`` fails on the copy whose pixel side takes the
+configuration only from a transfer with ``hold_take_config`` set, at the
+clear before the fall, the clear during the reset and the clear on
+the last ring edge before F (3 errors in the last entry)::
+
+    STATUS clear 1.4 ns before a 9 ns pixel reset: frame with its sof on F + 16 (pixel edge 7861) not formed, 0 of 2560 pixels left the block; the committed copy must be held from F + 15
+
+With the mend every entry passes. The clear on the first ring edge after F
+passes on both copies, since in simulation the ready flag's synchroniser
+takes the rise on that same edge, so the clear's transfer and the automatic
+one start together. A late resolution of that synchroniser, which would
+start the clear's transfer first, cannot be reached by the zero-delay bench.
+The run checks the ``sof`` on F + 16 alone and does not measure the edge on
+which the configuration is taken. A probe build (not part of the bench)
+read it on F + 12 without a STATUS write and on F + 0, F + 0, F + 8 and
+F + 13 for the four clears with the mend.
+
 Regenerating every case with ``model/gen_cases.py`` in a patched copy
 rewrote ``wide`` and the six earlier cases byte for byte.
 
-``signoff run signoff/rmsc_metal2.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/signoff/metal2_mutants``
-passes after ``make metal2-src``. The bench took 16 of 16 items, coverage
+The full sign-off of ``rmsc_metal2`` in run clean_c14 (``signoff run
+signoff/rmsc_metal2.toml -j 8 --record``) passes. The bench took 16 of 16
+items, coverage
 reaches 813 of 813 lines and 301 of 302 branches (the ``test_mode`` bypass
 of the reset synchroniser, as before), and the mutant check catches 30 of 30
 over all modules (2 proved equivalent, 2 set aside) and 19 of 20 in control
@@ -838,7 +867,7 @@ mutants of ``rmsc_config.sv`` (``~transfer_start`` stuck at 0 in the logic of
 ``commit_waiting``, and ``cfg_ack`` inverted), both caught, and none of the
 changed lines.
 
-The full sign-off of ``rmsc_metal2`` in run clean_c13 also ran the 12
+The same run also ran the 12
 entries on the synthesised and the final netlist (``gatesim``, 24 of 24),
 proved the final netlist equal to the triply patched RTL's synthesis
 (``equiv``, 6 of 6, the spare flop matched to ``hold_take_config``) and

@@ -208,3 +208,7 @@ clean_c13.rst records the second metal-only fix ``rmsc_metal2``: its RTL
 and bench patches with their function-level sign-off, the rebuild of every
 earlier level on a new machine from an empty build folder, the fix's edit,
 the held route's fence and start-wiring rule, and the level's sign-off.
+
+clean_c14.rst records the mend of ``rmsc_metal2`` at the pixel-domain
+reset: its cause, the bench run that shows it, the edit's extra spare, the
+held route and the level's sign-off.

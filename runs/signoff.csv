@@ -78,7 +78,7 @@ rmsc_metal2,bench_pixels_per_kilocycle,1000
 rmsc_metal2,cell_area_um2,8258.48
 rmsc_metal2,core_area_um2,41419.6
 rmsc_metal2,die_area_um2,42358
-rmsc_metal2,eco_nets_rerouted,27
+rmsc_metal2,eco_nets_rerouted,28
 rmsc_metal2,excepted_endpoints,2916
 rmsc_metal2,exceptions,17
 rmsc_metal2,hold_slack_ns,0.005184
@@ -87,9 +87,9 @@ rmsc_metal2,metal_cells_changed,0
 rmsc_metal2,period_ns,1
 rmsc_metal2,power_mw,109.951
 rmsc_metal2,setup_slack_ns,0.016314
-rmsc_metal2,synth_cells,58230
+rmsc_metal2,synth_cells,58317
 rmsc_metal2,timed_endpoints,32351
-rmsc_metal2,wire_length_um,556348
+rmsc_metal2,wire_length_um,556350
 rmsc_spare,bench_cnn_off_from_ns,161.5
 rmsc_spare,bench_cnn_off_to_ns,5117.5
 rmsc_spare,bench_latency_margin_cycles,2

@@ -59,16 +59,25 @@ each; runs/clean_c11.rst, Release). **Release 1.2 is commit 06a2d7e** (run
 clean_c10).
 
 In run clean_c13 (runs/clean_c13.rst) `make metal` rebuilt every earlier
-level on a new machine from an empty build folder in 4 hours 23 minutes,
-and `make metal2` built the second metal-only fix on it: 10 spare cells
+level on a new machine from an empty build folder in 4 hours 23 minutes.
+In run clean_c14 (runs/clean_c14.rst) `make metal2` built the second
+metal-only fix on the signed-off `rmsc_metal` database: 11 spare cells
 wired in, one spare flop on the configuration hold register's gated clock,
-no cell added, moved or resized, 27 nets rerouted by the held route.
-`signoff run signoff/rmsc_metal2.toml --record` gave SIGNOFF PASS with 29
-checks and wrote its row of runs/signoff.csv, and its own scripts passed
-(timing table, spare, mask and fingerprint checks, reset and scan
-simulations, clock report, views). The level has no release yet: its
-release runs, those of the five other configurations at the same commit,
-and one `make signoff` of the six levels did not run.
+no cell added, moved or resized, 28 nets rerouted by the held route. After
+a pixel-domain reset its pixel side takes the configuration from any
+transfer while it holds none, so a STATUS clear around the reset does not
+delay the configuration. `signoff run signoff/rmsc_metal2.toml --record`
+gave SIGNOFF PASS with 29 checks and wrote its row of runs/signoff.csv, and
+its own scripts passed (timing table, spare, mask and fingerprint checks,
+reset and scan simulations, clock report, views). The level
+has no release yet: its release runs, those of the five other
+configurations at the same commit, and one `make signoff` of the six levels
+did not run.
+
+The level's first layout (run clean_c13) was built at commit 7271014 by
+the earlier versions of eco/rmsc_metal2_rtl.patch, eco/rmsc_metal2_bench.patch
+and eco/metal2_edit.tcl, which the present ones replace in the same files.
+Every ECO script and patch in eco/ is used by the present build.
 
 One item stands open (signoff/pending and Open items below): the spare
 level's tie nets are routed by the incremental route, which moved 394
@@ -95,10 +104,10 @@ are in doc/eco.rst. The column of `rmsc_spare` comes from run clean_c10
 (runs/clean_c10.rst), built and signed off at commit fb2dfac, whose figures
 run clean_c11 rebuilt and signed off unchanged; that of `rmsc_metal` from
 run clean_c11 (runs/clean_c11.rst), built at commit b7860ef and signed off
-at 1599eba; that of `rmsc_metal2` from run clean_c13 (runs/clean_c13.rst),
-built and signed off at the content of commit 6395afd.
+at 1599eba; that of `rmsc_metal2` from run clean_c14 (runs/clean_c14.rst),
+built and signed off at the content of commit 151e63d.
 
-| target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) | `rmsc_spare` (clean_c10) | `rmsc_metal` (clean_c11) | `rmsc_metal2` (clean_c13) |
+| target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) | `rmsc_spare` (clean_c10) | `rmsc_metal` (clean_c11) | `rmsc_metal2` (clean_c14) |
 |---|---|---|---|---|---|---|---|
 | pixel clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +30.2 ps | +16.3 ps (from +2.7 ps under the raised capacitance) | +14.7 ps (from +16.3 ps on `rmsc_eco`) | +16.3 ps (from +14.7 ps on `rmsc_eco2`) | +16.3 ps (unchanged from `rmsc_spare`) | +16.3 ps (unchanged from `rmsc_metal`) |
 | frozen setup target at SS (specification) | +25 ps | +30.2 ps, met | | | | | |
@@ -112,18 +121,18 @@ built and signed off at the content of commit 6395afd.
 | die area | at most 42,400 um2 | 42,358 um2 (291.06 x 145.53 um, fixed) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) | same outline (sign-off `frozen`) |
 | starting utilization | 52% | 54.4% after placement, 55.6% routed | 55.6% | 55.6% | 55.8% | 55.8% | 55.8% |
 | static IR drop | at most 3% per rail | 1.14% (7.99 mV) at 109.5 mW, fed over the M9 pins | 1.14% (8.00 mV) at 109.9 mW | 1.14% (8.00 mV) at 109.9 mW, with the CNN on in every frame of the workload | 1.14% (8.00 mV) at 109.95 mW | 1.14% (8.00 mV) at 109.95 mW | 1.14% (8.00 mV) at 109.95 mW |
-| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function | 58,185 at the patched RTL's synthesis | the functional ECO's netlist and 825 spare cells | 58,271 at the doubly patched RTL's synthesis | 58,230 at the triply patched RTL's synthesis |
+| planned size | 58,346 standard cells (specification, Size) | 58,346 at synthesis | same netlist function | 58,185 at the patched RTL's synthesis | the functional ECO's netlist and 825 spare cells | 58,271 at the doubly patched RTL's synthesis | 58,317 at the triply patched RTL's synthesis |
 | cells kept in place by the kit-update ECO | at least 85% | | 65,763 of 65,765 (100.0%); 2 moved | | | | |
 | start cells moved by the functional ECO | none | | | 0 of 65,788 (sign-off `frozen` placement, own ECO check); 2 cells added, 106 nets rerouted | | | |
 | banned cells after the ECO | none | | none (own ECO check) | none (own ECO check) | none (own spare check) | none (own spare check) | none (own spare check) |
 | weight macro reads in a CNN-off frame | ring reads only | | | 0 with no ring access, equal to the ring reads with them (bench runs `eco2_cnn_off`, `eco2_ring_off`) | same RTL as `rmsc_eco2` | same | same |
 | weight access in a CNN-off frame | within the handshake bound | | | macros reached within 1.981 ring cycles of the sampling edge, against 2 (bench run `eco2_ring_off`) | same RTL as `rmsc_eco2` | same | same |
 | clock tree (specification, Clock tree) | own targets | every target met; skew with the macros 60.3, 55.7 and 54.9 ps at SS, TT and FF against 95, 70 and 60 | every target met; 62.7, 58.5 and 57.5 ps | every target met; 62.2, 58.1 and 57.0 ps | every target met; 62.8, 58.6 and 57.6 ps | every target met; 62.2, 58.1 and 57.0 ps; 37.0 ps clock-pin slew (own clock report) | every target met; 62.9, 58.7 and 57.7 ps (own clock report) |
-| spare clusters (plan: about 60 on a 20 um grid over the logic's rows) | 13 spares and 1 or 2 tie cells each | | | | 55, none in the empty south-west or on a macro; farthest cell centre 3.51 um from its point (own spare check) | 1 spare used, 714 left (own spare check) | 11 spares used, 704 left (own spare check) |
-| start cells moved or removed by an ECO of these levels | none | | | | 0 of 65,790 (sign-off `frozen`, goal `spare_start_cells_moved`); 825 cells added, 504 nets rerouted (110 of them tie nets) | 0 added, removed, resized or moved (sign-off); 9 nets rerouted (the held route drew 4 edited nets and 6 released neighbours) | 0 added, removed, resized or moved (sign-off); 27 nets rerouted (the held route drew 23 edited nets and 5 released neighbours) |
+| spare clusters (plan: about 60 on a 20 um grid over the logic's rows) | 13 spares and 1 or 2 tie cells each | | | | 55, none in the empty south-west or on a macro; farthest cell centre 3.51 um from its point (own spare check) | 1 spare used, 714 left (own spare check) | 12 spares used, 703 left (own spare check) |
+| start cells moved or removed by an ECO of these levels | none | | | | 0 of 65,790 (sign-off `frozen`, goal `spare_start_cells_moved`); 825 cells added, 504 nets rerouted (110 of them tie nets) | 0 added, removed, resized or moved (sign-off); 9 nets rerouted (the held route drew 4 edited nets and 6 released neighbours) | 0 added, removed, resized or moved (sign-off); 28 nets rerouted (the held route drew 25 edited nets and 4 released neighbours) |
 | masks changed by the metal-only fix | metal and via layers only | | | | | M1 to M4 and V1 to V3 (own mask check, `make check-masks`); M5 to M9 and their vias unchanged (own mask check; sign-off `frozen` holds M6 to M9) | M1 to M4 and V1 to V3 against `rmsc_metal` (own mask check, `make check-masks-metal2`); sign-off `frozen` holds M6 to M9 |
 | a read's response at the ring (interface specification) | 7 ring cycles, no retry after it | | | | | bench runs `metal_next_access`, `metal_phase`, `metal_reset_wait` pass (doc/verification.rst) | same RTL as `rmsc_metal` |
-| COMMIT busy and STATUS clears (interface specification, Configuration transfer and Resets) | STATUS reads 0 from the first not-busy COMMIT read; a STATUS clear changes no configuration | | | | | | bench runs `metal2_status_clear`, `metal2_ring_reset_clear` pass (doc/verification.rst) |
+| COMMIT busy and STATUS clears (interface specification, Configuration transfer and Resets) | STATUS reads 0 from the first not-busy COMMIT read; a STATUS clear changes no configuration that the pixel domain holds and does not delay one after a pixel reset | | | | | | bench runs `metal2_status_clear`, `metal2_ring_reset_clear`, `metal2_reset_clear` pass (doc/verification.rst) |
 
 ## Using the repository
 
@@ -249,7 +258,7 @@ functional ECO changes a copy only.
   nets). The plan's "the two new routes take minutes" holds only for the
   metal-only fix's held route (4 rounds in 278 s, run clean_c11).
 - `rmsc_metal2` is signed off but not released, and `make signoff` has not
-  judged the six levels together (run clean_c13). Its held route needed a
+  judged the six levels together (run clean_c14). Its held route needed a
   fence round its windows and gives a released neighbour that meets a net
   which may not be released its start wiring back (doc/eco.rst, Second
   metal-only fix); the spare level's held route was not tried again with
