@@ -555,8 +555,8 @@ power-metal: metal
 
 # SECOND METAL-ONLY FIX (rmsc_metal2), SOURCES
 # The configuration transfer's fix: COMMIT reads busy while a STATUS clear
-# waits, and the pixel side takes the held configuration only from a
-# transfer that carries a COMMIT or is the automatic one. Its patches follow
+# waits, and a transfer of STATUS clears alone leaves a configuration that
+# the pixel side holds as it was. Its patches follow
 # those of rmsc_eco2 and rmsc_metal on a copy of rtl/ and tb/ in
 # build/rmsc_metal2/src, whose bench, mutants and coverage run through
 # eco/rmsc_metal2.json.

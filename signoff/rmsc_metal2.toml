@@ -2,9 +2,9 @@ include = "signoff/rmsc_metal2.limits.toml"
 design = "eco/rmsc_metal2.json"
 
 # The second metal-only fix, on the first one's database (make metal2):
-# COMMIT reads busy while a STATUS clear waits, and the pixel side takes the
-# held configuration only from a transfer that carries a COMMIT or is the
-# automatic one. Spare cells are wired in, and only wires and vias change.
+# COMMIT reads busy while a STATUS clear waits, and a transfer of STATUS
+# clears alone leaves a configuration that the pixel side holds as it was.
+# Spare cells are wired in, and only wires and vias change.
 # Its bench runs on the triply patched copy of the RTL, whose synthesis is
 # the reference for equivalence.
 [vars]
