@@ -796,6 +796,19 @@ follow the ``metal_*`` runs in the last entry of ``eco/rmsc_metal2.json``.
        the first accepted edge F. A ``wide`` frame follows each with its
        ``sof`` sampled on edge F + 16. Every pixel must leave the block equal
        to the model on the committed copy, and STATUS must read 0 after it.
+       Four trials then cut a transfer, a COMMIT in two and a STATUS clear
+       in two, sampled on ring edge N: ``pix_rst_n`` is low for one pixel
+       cycle, so the pixel logic is in reset from just after edge N + 5,
+       where the ring side drops the request, up to F, before edge N + 6,
+       and no ring edge samples the reset. On edge N + 6 the ring side sees
+       the acknowledge low and the pixel domain ready without a
+       configuration, so in that slot only the waiting automatic transfer
+       keeps COMMIT busy. COMMIT is read in the 32 slots after the write,
+       must read busy in the first and never again once it has read not
+       busy, and a ``wide`` frame sent on that answer must be formed on the
+       committed copy. Both ends of the reset lie 0.25 ns or more from a
+       ring edge, and the trials find their phases from the drift of the
+       ring period against the pixel clock.
 
 Results
 ~~~~~~~
@@ -805,15 +818,15 @@ patched copy and on three others: the ``rmsc_metal`` copy with the new bench
 patch, the triply patched copy with ``automatic_transfer`` taken out of the
 COMMIT read by hand, and the triply patched copy whose pixel side takes the
 configuration only from a transfer with ``hold_take_config`` set. All 12
-entries of ``eco/rmsc_metal2.json`` pass on the triply patched copy (6.5 s
+entries of ``eco/rmsc_metal2.json`` pass on the triply patched copy (3.4 s
 of simulation), and all 12 of ``eco/rmsc_metal.json`` pass on the
-``rmsc_metal`` copy with the new bench patch (4.5 s), so the patch changes
+``rmsc_metal`` copy with the new bench patch (2.7 s), so the patch changes
 nothing that the earlier runs use.
 
-On the ``rmsc_metal`` copy the first two new runs fail (the last entry: 37
-errors, 20 in ``metal2_status_clear`` and 17 in
-``metal2_ring_reset_clear``), and ``metal2_reset_clear`` passes, since every
-transfer there brings the configuration::
+On the ``rmsc_metal`` copy the new runs fail. The last entry gives 20
+errors in ``metal2_status_clear`` and 17 in ``metal2_ring_reset_clear``,
+then stops on the watchdog in ``metal2_reset_clear``, whose STATUS-clear
+trials read COMMIT not busy in the slot after the write::
 
     status clear trial 0: COMMIT reads not busy on ring edge 29, the slot after the STATUS write
     STATUS clear after the idle ring reset: COMMIT reads not busy on ring edge 1953, the slot after the STATUS write
@@ -821,22 +834,24 @@ transfer there brings the configuration::
 
 The second frame was checked against W 64, so line 0 gave a long-line error
 and no pixel left. On the copy without the waiting automatic transfer in the
-COMMIT read, the pixel-reset trials fail where the clear's transfer starts
-before the ring side sees the pixel domain ready (positions 0 to 2)::
+COMMIT read, every entry passes but the last, which fails the four cut
+trials of ``metal2_reset_clear`` (4 errors)::
 
-    STATUS clear around a pixel reset, position 1: COMMIT reads busy on ring edge 17370, after it read not busy on edge 17369 (5 such reads)
+    COMMIT cut by a one-cycle pixel reset, trial 0: COMMIT reads busy on ring edge 30423, after it read not busy on edge 30422 (5 such reads)
 
-COMMIT read not busy for one slot between the clear's transfer and the
-automatic one. The frame check alone did not catch this, since the
-automatic transfer arrived before the ``sof``. With the fix COMMIT read busy
-without a break, up to N + 20, N + 13 and N + 12 at positions 0 to 2, up to
-N + 6 where the clear travels alone and up to N + 11 where it waits behind
-the automatic transfer.
+The frame check alone does not catch this, since the automatic transfer
+arrives before the ``sof``. The pixel-reset trials of
+``metal2_status_clear`` do not catch it either, since a clear's transfer
+that reaches a pixel domain without a configuration brings it, and no
+automatic transfer follows. With the fix COMMIT reads busy without a break,
+up to N + 14, N + 8, N + 6, N + 6 and N + 11 at positions 0 to 4 of
+``metal2_status_clear``, and up to N + 12 in each cut trial.
 
 ``metal2_reset_clear`` fails on the copy whose pixel side takes the
 configuration only from a transfer with ``hold_take_config`` set, at the
 clear before the fall, the clear during the reset and the clear on
-the last ring edge before F (3 errors in the last entry)::
+the last ring edge before F (3 errors in the last entry; the cut trials
+pass there)::
 
     STATUS clear 1.4 ns before a 9 ns pixel reset: frame with its sof on F + 16 (pixel edge 7861) not formed, 0 of 2560 pixels left the block; the committed copy must be held from F + 15
 
@@ -848,7 +863,12 @@ start the clear's transfer first, cannot be reached by the zero-delay bench.
 The run checks the ``sof`` on F + 16 alone and does not measure the edge on
 which the configuration is taken. A probe build (not part of the bench)
 read it on F + 12 without a STATUS write and on F + 0, F + 0, F + 8 and
-F + 13 for the four clears with the mend.
+F + 13 for the four clears with the mend. The cut trials need a ring
+period that drifts against the pixel clock: at exactly 4.000 ns three of
+the four find no phase and fail, so the entry runs at 4.013 ns. They cover
+one-cycle resets alone, and a late resolution of the synchronisers near a
+clock edge, which could give a one-slot gap in silicon, is outside what
+the bench can show.
 
 Regenerating every case with ``model/gen_cases.py`` in a patched copy
 rewrote ``wide`` and the six earlier cases byte for byte.

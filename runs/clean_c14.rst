@@ -37,13 +37,28 @@ during the reset and on the last ring edge before F::
     STATUS clear 28 ns into a 32 ns pixel reset: frame with its sof on F + 16 (pixel edge 11084) not formed, 0 of 2560 pixels left the block; the committed copy must be held from F + 15
     STATUS clear on the last ring edge before F: frame with its sof on F + 16 (pixel edge 14307) not formed, 0 of 2560 pixels left the block; the committed copy must be held from F + 15
 
-With the mend all 12 entries pass (6.5 s of simulation), and on the
-``rmsc_metal`` copy with the new bench patch the new run passes while the
-two earlier ``metal2_*`` runs fail as before (37 errors). The clear on the
-first ring edge after F passes on every copy, because in the zero-delay
-bench the clear's transfer and the automatic one start on the same edge.
-The result held at seven ring periods from 3.979 to 4.021 ns and with
-seeds 1, 2, 3 and 7.
+With the mend all 12 entries pass. The clear on the first ring edge after
+F passes on every copy, because in the zero-delay bench the clear's
+transfer and the automatic one start on the same edge. The result held at
+seven ring periods from 3.979 to 4.021 ns and with seeds 1, 2, 3 and 7.
+
+The mend took away the case that had shown why COMMIT's busy term holds
+the waiting automatic transfer: a clear's transfer that reaches a pixel
+domain without a configuration now brings it, so no automatic transfer
+follows in ``metal2_status_clear``. A copy of the mended RTL without that
+term passed all 12 entries. A sweep of write phases, reset lengths of one
+to six pixel cycles and five ring periods (444 points each, on a probe
+build outside the bench) found the term to matter only where a one-cycle
+pixel reset cuts a transfer just after the ring side has dropped its
+request, unseen by any ring edge. ``metal2_reset_clear`` gained four such
+trials, two COMMITs and two STATUS clears, and the copy without the term
+now fails them::
+
+    COMMIT cut by a one-cycle pixel reset, trial 0: COMMIT reads busy on ring edge 30423, after it read not busy on edge 30422 (5 such reads)
+
+With the mend, and on the copy of run clean_c13, the cut trials pass; on
+the ``rmsc_metal`` copy the last entry stops on the watchdog after 40
+errors. All 12 entries take 3.4 s of simulation on the mended copy.
 
 Edit and held route
 -------------------
@@ -81,7 +96,8 @@ A first full run (``signoff run signoff/rmsc_metal2.toml -j 8``, before the
 new run joined the design file) passed every check but ``record``, whose
 recorded row still held 27 rerouted nets. ``signoff run
 signoff/rmsc_metal2.toml -j 8 --record`` at commit 151e63d with the new run
-in the design file then passed and rewrote the level's row::
+in the design file then passed and rewrote the level's row, and the same
+command at commit ac71f2e, with the cut trials in the bench, passed again::
 
     SIGNOFF PASS rmsc_metal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

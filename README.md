@@ -105,7 +105,7 @@ are in doc/eco.rst. The column of `rmsc_spare` comes from run clean_c10
 run clean_c11 rebuilt and signed off unchanged; that of `rmsc_metal` from
 run clean_c11 (runs/clean_c11.rst), built at commit b7860ef and signed off
 at 1599eba; that of `rmsc_metal2` from run clean_c14 (runs/clean_c14.rst),
-built and signed off at the content of commit 151e63d.
+built at the content of commit 151e63d and signed off at ac71f2e.
 
 | target | limit | `rmsc` (clean_c8) | `rmsc_eco` (clean_c8) | `rmsc_eco2` (clean_c8) | `rmsc_spare` (clean_c10) | `rmsc_metal` (clean_c11) | `rmsc_metal2` (clean_c14) |
 |---|---|---|---|---|---|---|---|
