@@ -121,7 +121,7 @@ wire length                  556,348 um         556,350 um
 
 Our scripts on the level (``make metal2-timing check-metal2
 check-masks-metal2 check-fingerprint-metal2 reset-sim-metal2
-scan-sim-metal2 clock-report-metal2 views-metal2``) passed:
+scan-sim-metal2 clock-report-metal2 views-metal2 power-metal2``) passed:
 
 - ``metal2-timing``: every row as in run clean_c13 (doc/eco.rst, Second
   metal-only fix).
@@ -134,6 +134,12 @@ scan-sim-metal2 clock-report-metal2 views-metal2``) passed:
 - ``clock-report-metal2``: all 20 targets met (pixel clock skew 62.9,
   58.7 and 57.7 ps at SS, TT and FF).
 - ``reset-sim-metal2``: passed (1,742 pixel and 431 ring edges checked).
+- ``power-metal2`` (the power stages on the bench's activity, at the
+  content of commit ac71f2e): on the workload (CNN on) 60.91 mW at SS with
+  a worst ``VDD`` drop of 8.69 mV, on the CNN-off run 50.87 mW and
+  8.66 mV, every pin annotated and both bench runs passing, the same as
+  ``rmsc_metal`` in run clean_c11. The activity simulations took 2,271 s
+  and 2,340 s, the power runs 340 s and 299 s.
 
 Not run
 -------

@@ -69,7 +69,7 @@ transfer while it holds none, so a STATUS clear around the reset does not
 delay the configuration. `signoff run signoff/rmsc_metal2.toml --record`
 gave SIGNOFF PASS with 29 checks and wrote its row of runs/signoff.csv, and
 its own scripts passed (timing table, spare, mask and fingerprint checks,
-reset and scan simulations, clock report, views). The level
+reset and scan simulations, clock report, views, power stage). The level
 has no release yet: its release runs, those of the five other
 configurations at the same commit, and one `make signoff` of the six levels
 did not run.
@@ -249,7 +249,9 @@ functional ECO changes a copy only.
   `power-eco`, `power-eco2`, `power-spare`, `power-metal`, `power-metal2`) simulates the
   bench on each final netlist (runs/power_activity.rst); in run clean_c11
   it ran for all five levels (the metal level's ahead of the record, in
-  the checkout, at the same content; runs/clean_c11.rst).
+  the checkout, at the same content; runs/clean_c11.rst), and in run
+  clean_c14 for `rmsc_metal2` (60.91 mW at SS on the workload, 8.69 mV
+  worst drop; runs/clean_c14.rst).
 - Detailed routing takes 50 minutes and 26.4 GB at 8 threads (run
   clean_c8), and every ECO route walks the whole die again in its first
   pass (the frozen flow's ECO stage took 32 minutes for 32 changed nets,
