@@ -141,6 +141,10 @@ scan-sim-metal2 clock-report-metal2 views-metal2 power-metal2``) passed:
   ``rmsc_metal`` in run clean_c11. The activity simulations took 2,271 s
   and 2,340 s, the power runs 340 s and 299 s.
 
+CI (``.ci/run`` with an empty ``HOME``) passed in a clean clone at commit
+b313d3c in 698 s and at commit 039af29, with the cut trials, in 733 s; the
+later commits change the records and README only.
+
 Not run
 -------
 
