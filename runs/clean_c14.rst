@@ -143,7 +143,12 @@ scan-sim-metal2 clock-report-metal2 views-metal2 power-metal2``) passed:
 
 CI (``.ci/run`` with an empty ``HOME``) passed in a clean clone at commit
 b313d3c in 698 s and at commit 039af29, with the cut trials, in 733 s; the
-later commits change the records and README only.
+later commits change the records and README only. A first attempt at
+b313d3c, in a clone under the build cache, failed in ``test-function``:
+with no locked limits where the sign-off command looks for them, ``signoff
+run signoff/rmsc_eco.toml --only lock`` judged nothing::
+
+    SIGNOFF FAIL rmsc_eco (not signed off): 0 passed, and a run that judges nothing fails; not applicable: lock; ...
 
 Not run
 -------

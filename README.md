@@ -153,7 +153,9 @@ fixes, runs
 each patched copy's bench and reset simulation (the spare level's bench is
 the functional ECO's), builds the flow through placement and runs the early
 sign-off of the placed database and our floorplan check. The three groups
-run side by side.
+run side by side. The lock check needs the locked limits where the sign-off
+command looks for them: in a clone without them `signoff run --only lock`
+judges nothing and fails, and `make test` with it (run clean_c14).
 
 `make synth`, `floorplan`, `place`, `cts`, `groute` (global route and
 repair), `route` (detailed route and fill), `eco` (the timing ECO on the
